@@ -1,0 +1,183 @@
+Gasherbrum-EMB design review
+============================
+
+The architecture was reviewed twice before the RTL. The first review was made
+by reviewers who had no part in the architecture, and a second review of the
+changed architecture followed. Each finding is listed with a case that fails
+without its fix, and the architecture was changed as stated. Findings R1 to R11
+are from the first review and S1 to S6 from the second. The
+covering runs are the testbench runs of the Gasherbrum-EMB specification,
+Testbench, the Murphi models of ``make model``, and the placement and timing
+runs recorded in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lookups of sets s, t, s in three cycles. The first one's state is
+       written into the tag RAM at the edge at which the third reads, and W
+       already holds t, so the newest state of s is in no register. The third
+       lookup works on stale tags and writes them back, losing a promote or a
+       dirty bit.
+     - Serious
+     - W's content moves into W2. L0 compares with L1 to select W and with W
+       to select W2, so the select stays 3:1.
+     - ``hazards``, pipeline model
+   * - R2
+     - At ``LANES`` = 8 a half-row is written five cycles after its read.
+       With updates r, q, r at full rate the second update of r reads before
+       the first one writes, and a single forward holds q, so a gradient of r
+       is lost. Update then eviction, and fill then hit, two windows apart fail
+       the same way.
+     - Serious
+     - Each lane group keeps both results in flight, tagged with their slots,
+       and forwards the newer one to the add, the reduction and debug reads.
+     - ``hazards``
+   * - R3
+     - A promote takes dirty row X as victim, and an update to X misses two
+       cycles later. Its miss request leaves before the write-back of X, so
+       the engine returns the old X. Likewise a flush step cleans a way, and a
+       promote takes that way before the flush's read, so the write-back
+       carries the new row.
+     - Serious
+     - A write-back pending table holds the row and slot from the deciding
+       lookup until the link accepts the transfer. Miss requests for those rows
+       wait, a slot with a pending read is no victim, and row operations keep
+       lookup order.
+     - Link and pipeline models, ``hazards``
+   * - R4
+     - Five rows of one set miss and their fills return together. Four
+       install and still replay, and the fifth promote finds no victim but wins
+       L0 every cycle, so the replays never run and the fill link and the
+       stream stop.
+     - Serious
+     - A promote without an eligible victim is refused and waits. Replays rank
+       above stream updates, and an installed entry takes no new gradients, so
+       it closes.
+     - Pipeline model (deadlock), ``replay``
+   * - R5
+     - A flush starts while row R has an open miss entry. The walk passes R's
+       set before the fill, R is installed dirty later, and done never reads 1
+       or reads 1 without R. At the full hit rate the walk gets no row window.
+     - Serious
+     - Entries open at the start are marked and written back when they close.
+       Done waits for the walk, the marks and the link, and the flush gets one
+       row window in four.
+     - ``flush``
+   * - R6
+     - A reset in mid-traffic. A miss-table entry whose gate enable is low gets
+       no clock edge, keeps its row after the reset, and its slots are handed
+       out again. Link valids and counters behave the same way.
+     - Serious
+     - Each domain's synchronized reset, and the initialization walk, force
+       every clock gate of the domain open.
+     - ``core_reset``, ``fabric_reset``, four-state reset simulation
+   * - R7
+     - A core reset while the engine holds miss requests. After the reset a
+       stale fill arrives for a row that misses again or for no open entry,
+       and an orphan beat 1 is taken as beat 0.
+     - Serious
+     - The engine drops the slice's requests during its core reset. An
+       unmatched fill is accepted, dropped and counted, and a beat with
+       ``s_upd_tlast`` where beat 0 is due is dropped and counted.
+     - ``core_reset``
+   * - R8
+     - A 30 um lane channel holds about 11,000 cells, 70% full before repair
+       and over 90% at 50,000 cells, while the north band is near 15% and the
+       strip west of H0 is empty.
+     - Serious
+     - H0 is flush with the west edge and the channels are about 46 um wide.
+       The width is derived again from the trial's cell area.
+     - Placement density maps of the trial run
+   * - R9
+     - The clock budgets were not derived. An RVT H-tree of about 280 um gives
+       about 400 ps against the 350 ps cap, and unshared clock branches and
+       scan-flop setup take about 70 ps of the set-state loop.
+     - Minor
+     - LVT tree on M5 to M7, tag RAM clocks and lookup registers on one gated
+       branch, and both budgets given as numbers.
+     - Placed timing of the loop at SS, insertion delay of the routed tree
+       (own script)
+   * - R10
+     - An eviction holds its lane group until the row's exponent returns, so
+       it costs two row windows and the sustained rate falls from about 91% to
+       83%.
+     - Minor
+     - A per-group eviction register frees the row register after one window.
+     - ``workload`` with every victim dirty
+   * - R11
+     - Dequantization is not exact at the range ends. E = 249 with q = 64
+       gives 2^128, E = 0 with q = 1 gives a subnormal, and a row with an
+       infinity or a NaN has no valid E.
+     - Minor
+     - Products of 2^128 or more become infinity and those below 2^-126 zero.
+       Rows with an infinity or a NaN are written back with E = 255 and a zero
+       payload, and fills with E = 255 give NaN.
+     - Reference model, ``evict``
+   * - S1
+     - Four dirty ways of a set are queued by a flush step, and a promote to
+       the set follows before their reads. Every way has a pending read and no
+       miss entry of the set is open, so the refused fill, which waits for an
+       entry of its set to close, is never woken and the fill link stops.
+     - Serious
+     - The refused fill requests a lookup again as a level, whenever any way
+       of its set is eligible.
+     - Pipeline model (deadlock), ``replay``
+   * - S2
+     - A reset asserted asynchronously reaches the synchronous reset inputs of
+       the core's flip-flops without synchronization. Near a clock edge part of
+       them take the reset at one edge and part at the next, and a port can
+       accept a transfer while the logic behind it is partly in reset.
+     - Serious
+     - Both edges of each reset pass through the two flip-flops of its
+       ``reset_sync``, and the added latency is included in the minimum reset
+       lengths.
+     - ``resets``, ``core_reset``, ``fabric_reset``
+   * - S3
+     - An update accepted before the flush start is still ahead of its lookup
+       when the entries are marked, so its miss entry is not marked. An
+       eviction write-back decided before the start is still waiting for
+       ``wb_ready``. In both cases done reads 1 before the row is in memory.
+     - Serious
+     - The flush first drains the updates accepted before the start, and done
+       waits for every write-back then pending, from the flush or from an
+       eviction.
+     - ``flush``
+   * - S4
+     - An engine that holds ``wb_ready`` until the slice takes its fill. The
+       fill is refused because every way waits for an eviction read, the
+       eviction waits for a free entry of ``evict_q``, and ``evict_q`` waits
+       for ``wb_ready``, so both sides stop.
+     - Serious
+     - Integration rule. The engine eventually accepts write-backs without
+       waiting for a fill to be accepted or a miss to complete. The link model
+       includes this dependency.
+     - Link model, ``backpressure``
+   * - S5
+     - A fabric reset while the core serves a write. The reset forces the
+       bridge's holding registers open, they take the bus values of the reset,
+       and the core writes a changed address or value, for example a flush
+       start or a seed.
+     - Serious
+     - The address, write-data and read-data holding registers have no reset
+       and keep their own enable.
+     - ``resets``, ``fabric_reset``
+   * - S6
+     - A row whose largest element lies between 63.5 x 2^122 and 2^128 gets
+       E = 249. Stochastic rounding can give 64, and 64 x 2^122 = 2^128 comes
+       back from memory as infinity.
+     - Serious
+     - At E = 249 the rounded magnitude is limited to 63.
+     - Reference model, ``evict``
+
+The first review also recomputed the hit schedule at ``LANES`` = 4 and 8, the
+port budgets, the pin counts per edge, the outline with its macro area, the
+LFSR polynomial and its zero-seed rule, the ERROR response during a core reset,
+the idle power with gating near the root, the IR drop and the chain length, and
+found no fault in them.

@@ -1,0 +1,720 @@
+Gasherbrum-EMB specification
+============================
+
+Gasherbrum-EMB is one slice of a mixed-precision embedding update cache for a
+recommendation training accelerator. The accelerator carries 32 identical
+slices, and each slice owns a 16-element column shard of every hot embedding
+row. A slice keeps up to 512 hot rows on chip in FP32, adds the BF16 gradient
+deltas of the update stream to them at one row every ``16/LANES`` core cycles,
+and exchanges cold rows with HBM through the DMA engine as 16 INT8 values with
+a shared E8M0 exponent. It is implemented flat on ASAP7 at 850 MHz (SS, 0.63 V,
+100 C), with about 50,000 placed standard cells and seven SRAM macros. The top
+module is ``emb_slice``, and its parameter ``LANES`` is 8 or 4.
+
+Everything seen at the ports and registers, including the arithmetic and the
+outcome of every request that can meet another, is specified in the
+Gasherbrum-EMB interface. This document describes how the slice is built.
+
+Overview
+--------
+
+An update enters on the AXI4-Stream input and is assembled from its two beats
+into a 256-bit gradient. Its row ID is looked up in a 4-way, 128-set tag store.
+A hit sends the gradient to the lane groups, which read the row from the
+hot-row store, add the deltas and write the row back. A miss parks the
+gradient in the miss buffer and, for a row not yet requested, sends a miss
+request to the DMA engine. The fill that answers it is installed in the least
+used way of the set, dequantized in the lanes with the first parked gradient
+added, and the remaining gradients are replayed ahead of new updates. A dirty
+victim is read out, reduced to a shared exponent, requantized stochastically
+and sent on the write-back link. AHB-Lite registers on the fabric clock give
+the LFSR seeds, the flush, the event counters and debug reads.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 22 54
+
+   * - Name
+     - Wrapper
+     - Macro
+     - Use
+   * - T0, T1
+     - ``tag_ram``
+     - fakeregfile_128x64, one read and one write port, both on ``clk``
+     - Tag store, set index ``row[6:0]``. T0 holds ways 0 and 1 as
+       ``{way1, way0}``, T1 ways 2 and 3. Each way is a 32-bit tag word.
+   * - H0 to H3
+     - ``row_ram``
+     - fakeram7_256x256, single port
+     - Hot-row store of 512 slots of 16 FP32 elements. H0 and H1 hold
+       elements 0 to 7 of slots 0 to 255 and 256 to 511, H2 and H3 elements
+       8 to 15. The address is ``slot[7:0]`` and ``slot[8]`` selects the macro.
+   * - M0
+     - ``miss_ram``
+     - fakeram7_64x256, single port
+     - Miss buffer of 64 parked gradients of 16 BF16 deltas
+
+The kit's models of these macros are stubs or have other ports, so the project
+has its own behavioural models with the kit's pin names. A read returns its data
+after the clock edge that samples the address, and the output holds while no
+read takes place. A read and a write of one tag address at the same edge give X
+in the model, and no path of the design depends on that case.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``upd_in``
+     - Stream slave with a skid buffer, two-beat row assembly and the framing
+       check
+   * - ``lookup``
+     - One lookup a cycle for promotes, replays, debug reads, stream updates
+       and flush steps. Arbiter, tag-store access and the set-state update.
+   * - ``miss_ctrl``
+     - Miss table of 16 entries with row match and gradient lists, free list
+       of the miss buffer, replay, write-back pending table and the miss
+       request link
+   * - ``row_store``
+     - Read and write schedule of H0 to H3 and the issue of row operations to
+       the lane groups
+   * - ``lane_group`` (two)
+     - Group A (elements 0 to 7, between H0 and H1) and group B (elements 8
+       to 15, between H2 and H3), each with ``LANES/2`` lanes, the half-row
+       register, the eviction register and the forwarding of in-flight
+       results
+   * - ``lane``
+     - FP32 plus BF16 add, INT8 dequantization and stochastic requantization
+       with the lane's LFSR
+   * - ``row_max``
+     - Max-magnitude reduction over the row and the choice of the new
+       exponent
+   * - ``evict_q``
+     - Two-entry queue of requantized rows ahead of the write-back link
+   * - ``fill_in``
+     - Fill link sink and two-entry fill queue
+   * - ``ahb_slave``
+     - AHB-Lite slave on ``hclk``
+   * - ``reg_bridge``
+     - Four-phase request and acknowledge crossing between ``hclk`` and
+       ``clk``
+   * - ``ctrl_regs``
+     - Core-side registers, seeds, flush control, event counters and debug
+       read requests
+   * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - Wrappers of the clock-gate cell, the two-stage synchronizer and the
+       reset synchronizer
+
+Pipeline
+--------
+
+Lookup
+~~~~~~
+
+The lookup is a three-register pipeline (L0, L1 and the write-back register W)
+that makes one lookup a cycle. Every promote, replay, debug read, stream update
+and flush step goes through it, and each must see the set state that its
+predecessor wrote, so the set-state update is a single-cycle loop.
+
+In L0 the arbiter picks one request in the priority order given in the
+Gasherbrum-EMB interface, Cache policy, and the set index is registered into
+the read ports of T0 and T1. L0 also compares the set with the set now in L1
+and with the set now in W, and registers both results. In L1 the two macros
+return the four ways, and for each way a 3:1 select takes the newest copy of
+the set.
+
+* If the set matched L1, the previous lookup's result is taken from W.
+* Otherwise, if it matched W, the result of the lookup before that is taken
+  from W2.
+* Otherwise the RAM data is current.
+
+W2 is needed because W is written into the tag RAM at the same edge at which
+the next-but-one lookup reads it, and at that edge the content of W moves into
+W2. The selected ways then give the tag match, the hit way's counter increment
+with halving of the set at 255, and the victim choice, which starts from the
+selected counters in parallel with the tag match. The new set state is
+captured in W, which drives the write port of T0 and T1 during the next cycle.
+
+The victim choice also needs the eligibility of each way. A way is excluded
+while the miss table holds an installed entry for its slot with gradients left
+to replay, or while the write-back pending table holds an eviction read for its
+slot that has not taken place.
+
+Row-store schedule
+~~~~~~~~~~~~~~~~~~
+
+H0 and H1 read on even cycles and write on odd cycles, and H2 and H3 do the
+reverse. A row operation reads its first half from H0 or H1 and its second
+half from H2 or H3 one cycle later, and each half is written back an odd number
+of cycles after its read, so a read and a write never meet in one macro. Every
+row operation (update, promote, eviction read, debug read) takes one read slot
+and one write slot of this schedule, so a window of ``16/LANES`` cycles carries
+one row read and one row write. Row operations are issued in lookup order, so
+a slot is always read before it is written again.
+
+Every SRAM input is driven from a register, and every SRAM output is
+registered before the lanes.
+
+Lanes and forwarding
+~~~~~~~~~~~~~~~~~~~~
+
+Each lane group holds its half-row in a 256-bit register and processes it with
+``K = LANES/2`` lanes over ``8/K`` cycles. The FP add takes two stages, so a
+half-row is written ``8/K + 3`` cycles after its read, five cycles at
+``LANES`` = 8 and seven at ``LANES`` = 4. At ``LANES`` = 8 the next two
+operations of the group read before that write. Each group therefore keeps the
+results of its two operations in flight, tagged with their slots, and a read
+whose slot matches takes the newer result in place of the RAM data. The same
+forwarding serves the add, the reduction and debug reads, so back-to-back
+updates of one row run at full rate.
+
+Eviction path
+~~~~~~~~~~~~~
+
+An eviction read copies each half-row into the group's eviction register, which
+frees the half-row register for the next window while the exponent is found.
+An eviction therefore costs one row window. Each group finds the largest
+magnitude of its eight elements and flags a NaN or an infinity. ``row_max``
+compares the two partial results, chooses the exponent as given in the
+Gasherbrum-EMB interface, Requantization, and returns it to both groups, whose
+lanes then scale and round the elements with their LFSR bits. The requantized
+row enters ``evict_q``, and ``row_store`` issues an eviction only when
+``evict_q`` has a free entry. The path has a fixed latency, so evictions leave
+in the order in which they were issued.
+
+Misses, fills and replay
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stream update that misses opens a miss-table entry or joins the entry that is
+already open for its row and not yet installed. Its gradient is parked in M0 at
+a free address, which is appended to the entry's gradient list, and a new entry
+queues one miss request. When the miss table or M0 is full, ``s_upd_tready``
+falls.
+
+A fill is matched to its entry by row ID in ``fill_in`` and requests a promote
+lookup. The promote installs the row in the victim way, the lanes dequantize
+the fill, and the first parked gradient is added on the way to the row write.
+The rest of the gradients are replayed in order, ahead of new stream updates.
+Once the fill is installed the entry takes no new gradients, and an update to
+that row waits at the stream input until the last parked gradient has been
+issued. Gradients thus reach a row in stream order, and every entry closes
+within as many row windows as it has gradients.
+
+A promote that finds no eligible victim is refused. The fill stays at the head
+of ``fill_in``, and its lookup request is a level that is raised whenever some
+way of its set is eligible. Because replays rank above stream updates and an
+installed entry takes no new gradients, an entry of the set always closes, so a
+refused promote cannot wait for ever.
+
+Write-backs in flight
+~~~~~~~~~~~~~~~~~~~~~
+
+The lookup that decides a write-back (a promote with a valid dirty victim, a
+flush step or the close of a marked entry) records the row ID and the slot in
+the write-back pending table, which holds them until the write-back link has
+accepted the transfer. A miss for a row in the table is parked as usual, but
+its miss request waits until the row has left the table. A slot whose eviction
+read is still pending is not a victim, because a promote that took it would
+overwrite the row before it was read.
+
+Flush and initialization
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset the initialization walk writes all 128 sets invalid through
+the write port of the tag RAMs, one set a cycle, and no port accepts a
+transfer until it ends.
+
+A flush runs in the lookup pipeline as flush steps of lowest priority, one
+lookup a set, and it is given a reserved row window in four while it runs, so
+it finishes under full traffic. The miss table carries a mark bit per entry,
+which the flush sets on every open entry after the drain, and the close of a
+marked entry issues one more lookup that queues its row and cleans it. The
+steps and the condition for done are given in the Gasherbrum-EMB interface,
+Flush.
+
+Clocks, resets and modes
+------------------------
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 32
+
+   * - Clock
+     - Port
+     - Period
+     - Setup uncertainty
+     - Mode
+   * - ``core_clk``
+     - ``clk``
+     - 1.176 ns
+     - 35 ps
+     - ``func``
+   * - ``fabric_clk``
+     - ``hclk``
+     - 2.5 ns
+     - 75 ps
+     - ``func``, asynchronous to ``core_clk``
+   * - ``scan_clk``
+     - ``clk`` and ``hclk``
+     - 10 ns
+     - 35 ps
+     - ``shift``, ``scan_en`` = 1
+
+Hold uncertainty is 8 ps on every clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Clock
+     - Input and output delay
+   * - ``s_upd_*``
+     - ``clk``
+     - 530 ps
+   * - ``miss_*``, ``fill_*``, ``wb_*``
+     - ``clk``
+     - 590 ps
+   * - AHB-Lite
+     - ``hclk``
+     - 1.0 ns
+   * - ``scan_*`` in ``func``
+     - ``clk``
+     - 40% of the period
+   * - every port in ``shift``
+     - ``scan_clk``
+     - 40% of 10 ns
+
+Every input is driven by BUFx4_ASAP7_75t_R and every output loads 5 fF. The
+DMA links have the larger budget share because the engine sits across the
+slice. ``miss_data`` and the exponent field of ``miss_side`` are constant zero
+outputs, because the link format is shared with fills and write-backs, and the
+sign-off configuration lists them with this reason.
+
+Resets
+~~~~~~
+
+Each reset enters through a ``reset_sync`` of its own clock, two plain
+flip-flops that synchronize both edges, and its output is the synchronous
+reset of the domain. No flip-flop of the design has an asynchronous reset or
+set, because ASAP7's scan flip-flops have none. Datapath registers have no
+reset. The cycle timing, the minimum lengths and what each reset clears are
+given in the Gasherbrum-EMB interface, Resets.
+
+The synchronized core reset and the initialization walk force every clock gate
+of the core open, and the synchronized fabric reset does the same for the
+fabric, so that a synchronous reset reaches registers whose enable is low. The
+bridge's address, write-data and read-data holding registers are the
+exception. They have no reset and keep their own enable, because a reset of one
+domain must not change values that the other domain may still be reading.
+
+The stream and fill readies and the slice's valids are gated with the
+synchronized core reset and the initialization state at the port, so that no
+transfer can take place at an edge at which the core is being reset.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates are explicit ``clock_gate`` instances, one per register group with
+one enable: lane-group stages, row registers, miss-table entries, link slices,
+counters, control registers and RAM clocks. The wrapper holds one
+ICGx1_ASAP7_75t_L with ``scan_en`` on its test enable, and a caller ORs its
+force term into the enable. The gates sit at the first level below the root of
+the tree, so that an idle slice clocks only a small part of it. The tag RAM
+clocks, L1, W and W2 share one gated branch, so that little of the set-state
+loop's clock path is unshared.
+
+Clock crossing
+~~~~~~~~~~~~~~
+
+Only the register bridge and the core-ready status cross between ``hclk`` and
+``clk``. The bridge passes a request level from ``hclk`` to ``clk`` and an
+acknowledge level back, each through a ``sync_2ff``, while the address, write
+data and read data are held stable in their holding registers under the
+request. The core-ready status, which is low while the core is in reset or
+initializing, reaches ``hclk`` through a ``sync_2ff``. Every crossing path is
+constrained with ``set_max_delay -ignore_clock_latency 1.176`` and
+``set_false_path -hold``, and the asynchronous reset inputs get the same
+1.176 ns bound.
+
+After a core reset the core side ignores a request level that was already high
+when it left reset until it has seen the level low. After a fabric reset the
+``hclk`` side waits until it sees the acknowledge low before it raises a new
+request.
+
+Scan shift
+~~~~~~~~~~
+
+In ``shift`` the test clock drives both clock ports at 10 ns, and every clock
+gate is open through its test enable. Full scan is used. The four flip-flops of
+the two reset synchronizers are the only non-scan flip-flops, and the stages of
+every ``sync_2ff`` are scan flip-flops. The flip-flops are stitched after
+placement into 16 balanced chains of about 500 flip-flops each. A chain that
+passes from the fabric tree to the core tree has a lockup latch at that point,
+and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. The row macros and their lane groups take
+the south band, where the neighbouring slices abut and there are no pins, and
+the lookup, the miss control and the link logic take the north band under the
+DMA pins. Every macro turns its pin edge (the left edge, M4, in R0) toward the
+logic that drives it.
+
+Outline
+~~~~~~~
+
+The outline is a 4:3 rectangle at 54% starting utilization including the
+macros. The figures below are estimates made before the trial synthesis, which
+replaces them, and the outline is fixed at RTL freeze from the trial's cell
+area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Estimate
+   * - Standard cells, 50,000 at about 0.14 um2
+     - 7,000 um2
+   * - Macros, four 33.25 x 84 um, one 33.25 x 46.8 um, two 8.36 x 33.6 um
+     - 13,290 um2
+   * - Core area at 54%
+     - 37,570 um2
+   * - 4:3 outline
+     - 223.8 x 167.9 um
+   * - Outline used
+     - 225 x 169 um (38,025 um2)
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 34 40
+
+   * - Macro
+     - Orientation
+     - Position (estimate outline)
+     - Pin edge faces
+   * - H0
+     - MY
+     - x 0 to 33.25, y 0 to 84, flush with the west and south edges
+     - Group A channel
+   * - H1
+     - R0
+     - x 79.25 to 112.5, y 0 to 84
+     - Group A channel
+   * - H2
+     - MY
+     - x 112.5 to 145.75, y 0 to 84, back to back with H1
+     - Group B channel
+   * - H3
+     - R0
+     - x 191.75 to 225, y 0 to 84, flush with the east edge
+     - Group B channel
+   * - M0
+     - R0
+     - Against the east edge above H3, y 84 to 130.8
+     - ``miss_ctrl`` in the middle of the north band
+   * - T0
+     - MY
+     - North band, west of ``lookup``
+     - ``lookup``
+   * - T1
+     - R0
+     - North band, east of ``lookup``
+     - ``lookup``
+
+The floorplan script finds the macros by query and computes these positions
+from the outline.
+
+Channels
+~~~~~~~~
+
+The four row macros take 4 x 33.25 = 133 um of the 225 um width, so each lane
+channel is (225 - 133) / 2 = 46 um wide and 84 um tall, about 3,860 um2. A
+channel holds its lane group, the half-row and eviction registers and the
+partial reduction, about 11,000 cells or 1,600 um2 before repair by estimate,
+which is about 41% of the channel. The rest is kept for the hold buffers on
+the 532 RAM inputs that face the channel (two macros of 8 address, 256 data,
+chip enable and write enable inputs). The channel width is derived again from
+the trial's cell area.
+
+The north band, 85 um tall, holds from west to east ``upd_in``, ``ahb_slave``
+and the bridge at the west pins, ``lookup`` between T0 and T1,
+``miss_ctrl``, the final stage of ``row_max``, ``evict_q`` and ``fill_in`` in
+the middle under the DMA pins, and M0 at the east edge.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 14 16
+
+   * - Edge
+     - Ports
+     - Pins
+     - Mean pitch
+   * - West
+     - Stream (163), AHB-Lite (86), ``hclk``, ``hresetn``, ``rst_n``, scan
+       (33), on the 85 um above the south band
+     - 285
+     - 0.30 um
+   * - North
+     - Fill and write-back above the channels, miss near ``miss_ctrl``,
+       ``clk`` at the middle
+     - 511
+     - 0.44 um
+   * - East, south
+     - None
+     - 0
+     -
+
+Power grid
+~~~~~~~~~~
+
+The grid has followpin rails on M1 and M2, straps on M5 and M6, and a mesh on
+M8 and M9, with the block's supply pins on M9. Signals are routed on M2 to M7
+only. Static IR drop is judged from feed points on the M9 straps at an assumed
+bump pitch of 50 um per rail, and the SRAM powers of the requirements are added
+to the macros (3.0 mW for each 256x256, 1.5 mW for the 64x256 and 0.8 mW for
+each 128x64 at full activity, 15.1 mW in all). The limit is 3% of the supply
+on each rail.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the north edge and drives an H-tree of LVT
+buffers with its wiring on M5 to M7, with the clock gates at the first level
+below the root. ``hclk`` enters on the west edge and clocks only the AHB slave,
+the fabric side of the bridge and the synchronizers on that side. The tree's
+insertion delay must stay within 350 ps to match the DMA engine and the
+neighbouring slices.
+
+Budgets and margins
+-------------------
+
+The figures in this section are estimates. They are replaced by the trial
+synthesis and by the placed and routed runs as these become available.
+
+Set-state loop
+~~~~~~~~~~~~~~
+
+The loop runs from the tag RAM outputs through the 3:1 select, the tag match,
+the counter update and the victim choice into W. One period of 1,176 ps less
+35 ps of setup uncertainty leaves 1,141 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Budget
+   * - RAM clock to output, with the 10% derate of the typical-only view
+     - 240 ps
+   * - Wire from T0 and T1 to the lookup logic
+     - 60 ps
+   * - Logic from the select to W
+     - 600 ps
+   * - Setup of the scan flip-flop
+     - 35 ps
+   * - 5% derate on the unshared clock branches
+     - 35 ps
+   * - Margin
+     - 130 ps
+   * - Not assigned
+     - 41 ps
+   * - Total
+     - 1,141 ps
+
+The tag RAM model is typical-only, so the first line rests on an estimate until
+a slow-corner view is available.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The path from the north-middle pin to the farthest sink in a south corner
+runs 112.5 um along the edge and 169 um down, about 280 um. A BUFx12 stage at SS costs 32 to 37 ps in LVT and 41
+to 47 ps in RVT, and the path needs about eight stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Tree
+     - Eight stages
+     - Against 350 ps
+   * - LVT
+     - 256 to 296 ps
+     - 54 ps or more to spare
+   * - RVT
+     - 328 to 376 ps
+     - Misses at the upper end
+
+The tree is therefore built from LVT buffers. Gating close to the root spends
+part of this delay and tightens hold at FF, so hold is closed at FF after the
+tree is built. The insertion delay is measured on the routed tree by the
+project's own script.
+
+Cell count
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part at ``LANES`` = 8
+     - Cells (estimate)
+   * - Lanes
+     - 17,000
+   * - Row registers and forwarding
+     - 4,000
+   * - Lookup
+     - 3,000
+   * - Miss control
+     - 3,500
+   * - Reduction
+     - 1,500
+   * - Links and queues
+     - 3,000
+   * - Control and bridge
+     - 2,000
+   * - Total before repair buffers and scan
+     - 34,000
+
+The estimate holds about 8,000 flip-flops, 500 a chain. ``LANES`` is set after
+the trial synthesis to the value that comes nearest 50,000 placed cells.
+
+Throughput
+~~~~~~~~~~
+
+A hit takes one row window, so the hit rate is one row every ``16/LANES``
+cycles. In the sustained workload every update takes one window as a hit, a
+promote or a replay, and every miss with a dirty victim adds one window for the
+eviction. With 10% misses and every victim dirty, 100 rows take 110 windows,
+which gives about 91% of the hit rate by estimate against the required 80%.
+
+Verification
+------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+A bit-exact Python reference model of the slice follows the Gasherbrum-EMB
+interface. It predicts every write-back, counter and debug read from the
+stimulus and is used to check the arithmetic at the range ends (``E`` = 0, 1 and
+248 to 255, rows with an infinity or a NaN, and maxima of exactly 127 x 2^k).
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models are run by ``make model`` at the smallest size at which
+requests collide and a set can run out of victims: one set of two ways, four
+rows, three miss-table entries, two parked gradients an entry, and an eviction
+in flight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Model
+     - Scope
+     - Checks
+   * - Link
+     - Messages between the slice and the DMA engine. A message that a state
+       does not expect is an error. It includes the engine's dependency of
+       write-backs on fills, limited as in the Gasherbrum-EMB integration
+       notes, DMA engine.
+     - Ownership, data, order, deadlock
+   * - Pipeline
+     - The lookup, miss, replay and write-back pipeline cycle by cycle, with
+       its tables and only the stalls and bypasses stated in this document
+     - Ownership, data, order, deadlock
+
+No model result is recorded yet. What the models find, what their writing
+required to be decided and what each leaves out are added to this section, and
+each counterexample becomes a testbench case.
+
+Testbench
+~~~~~~~~~
+
+The self-checking SystemVerilog testbench is written from the Gasherbrum-EMB
+interface by another author than the RTL's. It checks results through the
+write-backs and the debug reads against the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - ``hits``
+     - Every update a hit, prints ``FIGURE hit_rate_pct``
+   * - ``workload``
+     - 90% hits over repeated rows with fills returning 200 cycles after their
+       request, prints ``FIGURE sustained_rate_pct``. It is the power workload.
+   * - ``replay``
+     - Misses, parked gradients and replay, five rows of one set with
+       back-to-back fills
+   * - ``evict``
+     - Evictions and requantization at the range ends
+   * - ``hazards``
+     - Lookups s, t, s and s, s, s, updates r, q, r and r, r, r at full rate,
+       update then eviction and fill then hit one and two windows apart,
+       updates to a victim within 1 to 10 cycles of its promote with
+       ``wb_ready`` low
+   * - ``flush``
+     - Flush with misses outstanding and traffic running
+   * - ``ahb``
+     - Register map, error responses and debug reads
+   * - ``core_reset``
+     - Core reset alone in mid-traffic, stale fills, a stream resumed mid-row
+   * - ``fabric_reset``
+     - Fabric reset alone in mid-traffic and during register accesses
+   * - ``resets``
+     - Both resets at their minimum length, together, from a random state and
+       in each cycle of a register access
+   * - ``backpressure``
+     - Random ready and valid on every link and the stream
+
+A rate figure is 100 x rows accepted x ``(16/LANES)`` / cycles over a
+2,048-cycle steady-state window. The sign-off goals are
+``bench_hit_rate_pct`` of at least 100 and ``bench_sustained_rate_pct`` of at
+least 80.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Target
+     - Measured by
+   * - Setup at SS with OCV, hold at SS and FF, both modes
+     - Sign-off timing
+   * - Static IR drop at most 3% a rail, signals up to M7
+     - Sign-off IR and routing checks
+   * - Hit rate 100%, sustained rate 80%
+     - Sign-off goals on the testbench figures
+   * - SLVT at most 35% of cells
+     - The project's own script
+   * - Core clock insertion delay at most 350 ps
+     - The project's own script on the routed tree
+   * - Idle standard-cell power at most 15% of full load
+     - The project's own script, with the workload run as the load
+   * - Utilization 54%, pin sides, macro orientation, 16 chains
+     - The project's own floorplan and scan check
