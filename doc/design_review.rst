@@ -3,12 +3,14 @@ Gasherbrum-EMB design review
 
 The architecture was reviewed twice before the RTL. The first review was made
 by reviewers who had no part in the architecture, and a second review of the
-changed architecture followed. Each finding is listed with a case that fails
-without its fix, and the architecture was changed as stated. Findings R1 to R11
-are from the first review and S1 to S6 from the second. The
-covering runs are the testbench runs of the Gasherbrum-EMB specification,
-Testbench, the Murphi models of ``make model``, and the placement and timing
-runs recorded in the run records.
+changed architecture followed. The protocol models then found one more fault
+of the architecture. Each finding is listed with a case that fails without its
+fix, and the architecture was changed as stated. Findings R1 to R11 are from
+the first review, S1 to S6 from the second and M1 from the protocol models.
+The covering runs are the testbench runs of the Gasherbrum-EMB specification,
+Testbench, the Murphi runs of ``make model`` (Gasherbrum-EMB specification,
+Protocol models), and the placement and timing runs recorded in the run
+records.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +52,8 @@ runs recorded in the run records.
        lookup until the link accepts the transfer. Miss requests for those rows
        wait, a slot with a pending read is no victim, and row operations keep
        lookup order.
-     - Link and pipeline models, ``hazards``
+     - ``links_early_miss``, ``pipeline_early_miss``,
+       ``links_late_writeback``, ``hazards``
    * - R4
      - Five rows of one set miss and their fills return together. Four
        install and still replay, and the fifth promote finds no victim but wins
@@ -60,7 +63,7 @@ runs recorded in the run records.
      - A promote without an eligible victim is refused and waits. Replays rank
        above stream updates, and an installed entry takes no new gradients, so
        it closes.
-     - Pipeline model (deadlock), ``replay``
+     - ``pipeline_stream`` (deadlock), ``replay``
    * - R5
      - A flush starts while row R has an open miss entry. The walk passes R's
        set before the fill, R is installed dirty later, and done never reads 1
@@ -128,7 +131,7 @@ runs recorded in the run records.
      - Serious
      - The refused fill requests a lookup again as a level, whenever any way
        of its set is eligible.
-     - Pipeline model (deadlock), ``replay``
+     - ``pipeline_stream`` (deadlock), ``replay``
    * - S2
      - A reset asserted asynchronously reaches the synchronous reset inputs of
        the core's flip-flops without synchronization. Near a clock edge part of
@@ -148,7 +151,7 @@ runs recorded in the run records.
      - The flush first drains the updates accepted before the start, and done
        waits for every write-back then pending, from the flush or from an
        eviction.
-     - ``flush``
+     - ``pipeline_no_drain``, ``flush``
    * - S4
      - An engine that holds ``wb_ready`` until the slice takes its fill. The
        fill is refused because every way waits for an eviction read, the
@@ -158,7 +161,8 @@ runs recorded in the run records.
      - Integration rule. The engine eventually accepts write-backs without
        waiting for a fill to be accepted or a miss to complete. The link model
        includes this dependency.
-     - Link model, ``backpressure``
+     - ``links_engine_queue`` (an engine that serves both links from one
+       queue), ``backpressure``
    * - S5
      - A fabric reset while the core serves a write. The reset forces the
        bridge's holding registers open, they take the bus values of the reset,
@@ -175,6 +179,17 @@ runs recorded in the run records.
      - Serious
      - At E = 249 the rounded magnitude is limited to 63.
      - Reference model, ``evict``
+   * - M1
+     - Row B has gradients 1 and 2 parked and gradient 3 at the stream input.
+       L0 grants B's promote, and in the next cycle the entry is not yet
+       installed, so L0 grants gradient 3. It hits B through the W select, and
+       its add is queued ahead of the replay of gradient 2, so B's gradients
+       are applied out of stream order.
+     - Serious
+     - A stream update also waits while a promote of its own row is in L1.
+     - ``pipeline_promote_race``, ``pipeline``. Case of ``replay`` to be
+       added: an update of a row with parked gradients at every offset of 0
+       to 4 cycles after the row's fill is accepted.
 
 The first review also recomputed the hit schedule at ``LANES`` = 4 and 8, the
 port budgets, the pin counts per edge, the outline with its macro area, the

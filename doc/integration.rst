@@ -49,13 +49,14 @@ Resets
 ``rst_n`` and ``hresetn`` are asynchronous, active-low inputs, and each is
 synchronized inside the slice to its own clock. Their minimum lengths, counted
 in cycles of both clocks, are given in the Gasherbrum-EMB interface, Resets,
-and the chip's reset controller must meet both counts. The slice takes its
-first AHB-Lite address phase only after its own fabric reset has ended, a few
-``hclk`` cycles after ``hresetn`` rises, and an earlier address phase is
-ignored. The fabric master must therefore hold off its first access to the
-slice for the number of cycles given there. After a core reset the slice
-initializes its tag store, and during that time it answers every AHB-Lite
-access with ERROR and holds ``s_upd_tready`` and ``fill_ready`` low.
+and the chip's reset controller must meet both counts. The slice's
+synchronized fabric reset ends two ``hclk`` edges after ``hresetn`` rises. An
+address phase presented before then is ignored but answered OKAY, so the
+master would see a completed transfer that had no effect. The fabric master
+must therefore be released from reset no earlier than two ``hclk`` edges after
+the slice's ``hresetn`` rises. After a core reset the slice initializes its tag
+store, and during that time it answers every AHB-Lite access with ERROR and
+holds ``s_upd_tready`` and ``fill_ready`` low.
 
 DMA engine
 ----------

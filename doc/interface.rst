@@ -231,10 +231,12 @@ A beat is accepted at a rising edge of ``clk`` with ``s_upd_tvalid`` and
 pending, the slice accepts one row every ``16/LANES`` cycles without a gap,
 which is one beat a cycle at ``LANES`` = 8 and one beat every two cycles at
 ``LANES`` = 4. ``s_upd_tready`` can fall and rise at any cycle. It falls when
-the miss table (16 entries) or the miss buffer (64 gradients) is full, when the
-next update is for a row whose fill is installed but whose parked gradients
-have not all been issued, while a lookup of higher priority takes the row
-window, and during a core reset and the initialization that follows it.
+the miss table (16 entries) or the miss buffer (64 gradients) is full, or has
+one place left while the update before is still being looked up, even if the
+next update would hit. It also falls when the next update is for a row whose
+promote has been granted but whose parked gradients have not all been issued,
+while a lookup of higher priority takes the row window, and during a core reset
+and the initialization that follows it.
 
 The slice checks the framing of every accepted beat.
 
@@ -375,8 +377,8 @@ After the promote, the remaining parked gradients of the entry are replayed in
 order, ahead of new stream updates, each as a hit. The entry closes when its
 last gradient has been issued. An entry with ``n`` gradients therefore leaves
 its way with a use counter of ``n``, unless another lookup changed it in
-between. While an entry is installed and still replaying, a stream update to
-its row waits at the stream input.
+between. From the promote until the entry closes, a stream update to its row
+waits at the stream input.
 
 A way that a flush writes back is left valid and clean, and its counter is
 not changed.
@@ -664,13 +666,21 @@ take the two cycles of AHB-Lite, with ``hreadyout`` low and ``hresp`` high in
 the first and both high in the second.
 
 A served transfer waits, with ``hreadyout`` low, until the core side has
-answered through the clock crossing, so it has at least one wait state. A
-transfer other than a debug read completes within 24 ``hclk`` cycles of wait
-states, the first transfer after a fabric reset included. A debug read also
-waits for a lookup, behind fill promotes and replays but ahead of stream
-updates and flush steps, so its wait depends on traffic.
+answered through the clock crossing. The request passes a two-stage
+synchronizer into ``clk``, the core takes one edge to capture it and one to make
+the access and acknowledge, and the acknowledge passes a two-stage
+synchronizer back. At the nominal clocks a transfer other than a debug read
+therefore has five or six wait states, and its data phase lasts six or seven
+``hclk`` cycles (15 to 17.5 ns). The handshake returns to zero before the next
+request, so back-to-back transfers take about eight ``hclk`` cycles each. A
+debug read also waits for a lookup, behind fill promotes and replays but ahead
+of stream updates and flush steps, so its wait depends on traffic. The first
+transfer after a fabric reset can wait longer, as given under Fabric reset.
 Transfers take effect in the core in AHB order, and a write has taken effect in
 the core when its data phase ends.
+
+``hrdata`` holds the data of the last served read until the next one
+completes. It has no reset, so it keeps that value through a fabric reset.
 
 Unmapped addresses read 0 and ignore writes, with an OKAY response. Writes to
 read-only registers are ignored, and write-only registers read 0. Bits not
@@ -917,8 +927,8 @@ it has already started. Whether an aborted write takes effect is free. The
 core's registers, counters, seeds and flush state are not changed by a fabric
 reset, and the stream and the DMA links run on. The first access after the
 fabric reset is served normally, and it can have more wait states than usual,
-because the bridge first waits until the core side has closed the handshake of
-the aborted access.
+because the bridge first waits until the core side has finished the aborted
+access, which it does without an acknowledge, and has closed the handshake.
 
 Both resets
 ~~~~~~~~~~~
@@ -965,6 +975,9 @@ is fixed as below or stated to be free.
      - The gradient is parked and the miss request waits for the write-back.
    * - Second fill for one request
      - Dropped and counted in FILL_DROPS.
+   * - Replays of two rows
+     - The order between the rows is free. The gradients of each row are
+       applied in stream order.
    * - Debug read of a row being updated, filled or evicted
      - The read takes its place in lookup order and returns the content of
        the earlier operations only.

@@ -147,6 +147,55 @@ while the miss table holds an installed entry for its slot with gradients left
 to replay, or while the write-back pending table holds an eviction read for its
 slot that has not taken place.
 
+Arbitration and stalls
+~~~~~~~~~~~~~~~~~~~~~~
+
+Among the requests that may proceed, L0 grants the first in the priority
+order. A request that waits does not block those of lower priority. The lookup in L1 has not yet
+changed the tables that L0 reads, so every condition below counts it as if it
+had.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Request
+     - Waits while
+   * - Every lookup
+     - The row store cannot take its row operations behind those of the
+       lookup in L1. An eviction read also waits for a free entry of
+       ``evict_q``.
+   * - Fill promote
+     - The write-back pending table has no room for one more row after the
+       rows that the lookup in L1 can add (one for a promote or the close of a
+       marked entry, four for a flush step), or no way of its set is
+       eligible.
+   * - Stream update
+     - Its row has an installed entry or a promote in L1, or no free
+       miss-table entry or no free miss-buffer slot would remain with the
+       update in L1 counted as a miss.
+   * - Flush step
+     - The pending table has no room for four rows, counted as for a promote.
+   * - Close of a marked entry
+     - The pending table has no room for one row, counted as for a promote.
+
+Only one promote is in flight at a time, so L0 does not grant the fill at the
+head of ``fill_in`` again while its promote is in L1. A promote whose
+eligibility test in L0 was made stale by the lookup in L1 finds no eligible way in L1. It is then
+refused without any change, and the fill stays at the head of ``fill_in``.
+
+A hit waits for room in the miss table and the miss buffer as well, because
+whether an update hits is known only in L1. An update of a row whose promote
+is in L1 waits as well, because the entry is not yet installed in that cycle.
+If it were granted, it would hit the new row through the W select, and its add
+would be queued ahead of the remaining replays of the row.
+
+Miss-table entries change in L1. A stream update that misses opens or joins
+its entry in its L1 cycle, and a promote installs its entry there. A replay
+takes its gradient off the entry's list when L0 grants it, so the next replay of
+the entry can follow in the next cycle, and the entry closes in the L1 cycle of
+its last replay, or of its promote if it held one gradient.
+
 Row-store schedule
 ~~~~~~~~~~~~~~~~~~
 
@@ -195,17 +244,17 @@ Misses, fills and replay
 A stream update that misses opens a miss-table entry or joins the entry that is
 already open for its row and not yet installed. Its gradient is parked in M0 at
 a free address, which is appended to the entry's gradient list, and a new entry
-queues one miss request. When the miss table or M0 is full, ``s_upd_tready``
-falls.
+queues one miss request. A stream update waits at L0 while the miss table or
+M0 could run out, as given under Arbitration and stalls.
 
 A fill is matched to its entry by row ID in ``fill_in`` and requests a promote
 lookup. The promote installs the row in the victim way, the lanes dequantize
 the fill, and the first parked gradient is added on the way to the row write.
 The rest of the gradients are replayed in order, ahead of new stream updates.
-Once the fill is installed the entry takes no new gradients, and an update to
-that row waits at the stream input until the last parked gradient has been
-issued. Gradients thus reach a row in stream order, and every entry closes
-within as many row windows as it has gradients.
+From its promote on, the entry takes no new gradients, and an update to that
+row waits at L0 until the last parked gradient has been issued. Gradients thus
+reach a row in stream order, and every entry closes within as many row windows
+as it has gradients.
 
 A promote that finds no eligible victim is refused. The fill stays at the head
 of ``fill_in``, and its lookup request is a level that is raised whenever some
@@ -238,6 +287,30 @@ which the flush sets on every open entry after the drain, and the close of a
 marked entry issues one more lookup that queues its row and cleans it. The
 steps and the condition for done are given in the Gasherbrum-EMB interface,
 Flush.
+
+The drain ends in the first cycle in which no update accepted before the start
+waits at the stream input or is in L1, and none is granted at L0 in that cycle.
+An update granted in that cycle would otherwise open its entry in L1 one cycle
+after the marks were set, and the flush would finish without it. When the walk
+and the last marked entry have finished, the flush flags the entries of the
+write-back pending table that exist in that cycle, and done is set when the
+last flagged entry has left the table.
+
+Control registers
+~~~~~~~~~~~~~~~~~
+
+``ctrl_regs`` takes one access at a time from the bridge, as a one-cycle request
+with the address, the direction and the write data, and answers a register
+access in the cycle of its request. A debug read instead raises ``dbg_req``, a
+level that carries the slot, the element and the kind (tag word or row
+element), and ``lookup`` grants it a lookup at its priority. The core returns
+the value with a one-cycle ``dbg_ack``, and ``dbg_req`` falls at the edge that
+samples ``dbg_ack``. Only then is the bridge's acknowledge raised.
+
+Event pulses from the core are counted in the cycle in which they arrive, so a
+COUNT_CLEAR write drops the events of its own cycle and of no other. A FLUSH
+start is passed to the flush control as a ``flush_start`` pulse only while
+``flush_busy`` is low.
 
 Clocks, resets and modes
 ------------------------
@@ -314,9 +387,8 @@ given in the Gasherbrum-EMB interface, Resets.
 The synchronized core reset and the initialization walk force every clock gate
 of the core open, and the synchronized fabric reset does the same for the
 fabric, so that a synchronous reset reaches registers whose enable is low. The
-bridge's address, write-data and read-data holding registers are the
-exception. They have no reset and keep their own enable, because a reset of one
-domain must not change values that the other domain may still be reading.
+holding and capture registers of the bridge are the exception, as given under
+Clock crossing.
 
 The stream and fill readies and the slice's valids are gated with the
 synchronized core reset and the initialization state at the port, so that no
@@ -337,18 +409,66 @@ loop's clock path is unshared.
 Clock crossing
 ~~~~~~~~~~~~~~
 
-Only the register bridge and the core-ready status cross between ``hclk`` and
-``clk``. The bridge passes a request level from ``hclk`` to ``clk`` and an
-acknowledge level back, each through a ``sync_2ff``, while the address, write
-data and read data are held stable in their holding registers under the
-request. The core-ready status, which is low while the core is in reset or
-initializing, reaches ``hclk`` through a ``sync_2ff``. Every crossing path is
-constrained with ``set_max_delay -ignore_clock_latency 1.176`` and
-``set_false_path -hold``, and the asynchronous reset inputs get the same
-1.176 ns bound.
+Every crossing between ``hclk`` and ``clk`` is in ``reg_bridge``. A request
+level passes from ``hclk`` to ``clk`` and an acknowledge level back, each
+through a ``sync_2ff``, and the core-ready status, a register of the inverted
+initialization state in ``ctrl_regs`` that is low in reset, reaches ``hclk``
+through a third. The address, write data and read data cross as qualified
+paths, held stable in their source registers while the level that qualifies
+them is up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 14 18
+
+   * - Source
+     - Destination
+     - Direction
+     - Structure
+   * - ``request_q``
+     - ``request_sync``
+     - ``hclk`` to ``clk``
+     - ``sync_2ff``
+   * - ``acknowledge_q``
+     - ``acknowledge_sync``
+     - ``clk`` to ``hclk``
+     - ``sync_2ff``
+   * - ``core_ready_q`` in ``ctrl_regs``
+     - ``ready_sync``
+     - ``clk`` to ``hclk``
+     - ``sync_2ff``
+   * - ``addr_hold_q``, ``write_hold_q``, ``wdata_hold_q``
+     - ``addr_capture_q``, ``write_capture_q``, ``wdata_capture_q``
+     - ``hclk`` to ``clk``
+     - Qualified by the synchronized request
+   * - ``rdata_hold_q``
+     - ``rdata_capture_q``
+     - ``clk`` to ``hclk``
+     - Qualified by the synchronized acknowledge
+
+The address is held at the address phase and the write data when the request
+is raised, in the first cycle of the data phase, because an AHB-Lite master
+keeps ``hwdata`` stable through the wait states. The core side loads its
+capture registers in the cycle in which it accepts the synchronized request,
+and it loads ``rdata_hold_q`` with the answer at the edge at which it raises
+the acknowledge. The ``hclk`` side loads ``rdata_capture_q``, which drives
+``hrdata``, when it sees the synchronized acknowledge.
+
+These registers have no reset, and their clock gates (``addr_hold_gate``,
+``wdata_hold_gate`` and ``rdata_capture_gate`` on ``hclk``, ``capture_gate`` and
+``rdata_hold_gate`` on ``clk``) are not forced open by either reset. Each opens
+only while the synchronized request or acknowledge shows that its source is
+stable. A gate forced open by a reset of one domain would load values that the
+other domain is still changing, or change values that it is still reading.
+
+Every crossing path is constrained with
+``set_max_delay -ignore_clock_latency 1.176`` and ``set_false_path -hold``,
+and the asynchronous reset inputs get the same 1.176 ns bound.
 
 After a core reset the core side ignores a request level that was already high
-when it left reset until it has seen the level low. After a fabric reset the
+when it left reset until it has seen the level low. If the request level falls
+while the core serves an access, which happens only at a fabric reset, the core
+finishes the access without raising the acknowledge. After a fabric reset the
 ``hclk`` side waits until it sees the acknowledge low before it raises a new
 request.
 
@@ -621,32 +741,140 @@ stimulus and is used to check the arithmetic at the range ends (``E`` = 0, 1 and
 Protocol models
 ~~~~~~~~~~~~~~~
 
-Two Murphi models are run by ``make model`` at the smallest size at which
-requests collide and a set can run out of victims: one set of two ways, four
-rows, three miss-table entries, two parked gradients an entry, and an eviction
-in flight.
+Two Murphi models check the protocol at the smallest size at which requests
+collide and a set can run out of victims. Both have one set of two ways, four
+rows and three miss-table entries. ``make model`` compiles each with rumur, runs
+it on two threads with a limit of five minutes, and prints the state count.
+
+The link model follows the messages between the slice and the DMA engine, and a
+message that a state does not expect is an error. It has a fill queue of two, a
+write-back pending table of one row, an engine queue of one place, two parked
+gradients an entry and up to three gradients a row, six in all. It includes
+the engine's dependency of write-backs on fills, limited as in the
+Gasherbrum-EMB integration notes, DMA engine. It checks that a row is in at
+most one way and one entry, that the cached, clean and home copies and every
+fill hold the newest data, and that every transfer completes.
+
+The pipeline model runs the lookup, miss, replay and write-back pipeline cycle
+by cycle, with L0 arbitration, the W and W2 select, the miss table, the
+write-back pending table, the fill and eviction queues, the flush and the row
+store. It has a miss buffer of four slots, so that the buffer can run full, an
+eviction queue of one, a pending table of two rows, a row-operation queue of
+four and 2-bit use counters. It checks that every lookup sees the newest set
+state, that gradients reach a row in stream order, that every fill and every
+row left in the cache or in memory holds every gradient, that a flush is done
+only when every earlier gradient is in memory, and that the slice can always
+drain. It is run with one flush and four gradients, and without a flush with
+seven gradients, so that a promote can find no eligible way.
+
+Six rules can each be cleared by a switch, and ``make model`` fails unless the
+run with that rule cleared gives its counterexample. The last run of ``make model`` took 2 min 10 s.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 24 34 12 10 20
 
-   * - Model
-     - Scope
-     - Checks
-   * - Link
-     - Messages between the slice and the DMA engine. A message that a state
-       does not expect is an error. It includes the engine's dependency of
-       write-backs on fills, limited as in the Gasherbrum-EMB integration
-       notes, DMA engine.
-     - Ownership, data, order, deadlock
-   * - Pipeline
-     - The lookup, miss, replay and write-back pipeline cycle by cycle, with
-       its tables and only the stalls and bypasses stated in this document
-     - Ownership, data, order, deadlock
+   * - Run
+     - Rule cleared
+     - States
+     - Time
+     - Result
+   * - ``links``
+     - None
+     - 26,022
+     - 2 s
+     - No error, every transfer completes
+   * - ``pipeline``
+     - None, one flush, four gradients
+     - 420,452
+     - 25 s
+     - No error, the slice drains
+   * - ``pipeline_stream``
+     - None, no flush, seven gradients
+     - 114,062
+     - 6 s
+     - No error
+   * - ``links_engine_queue``
+     - Engine accepts write-backs without waiting for fills
+     - 3,092
+     - under 1 s
+     - Deadlock
+   * - ``links_late_writeback``
+     - Engine serves a write-back before a later miss request
+     - 1,249
+     - under 1 s
+     - Fill with stale data
+   * - ``links_early_miss``
+     - Miss request held while its row is owed
+     - 1,092
+     - under 1 s
+     - Fill with stale data
+   * - ``pipeline_promote_race``
+     - Stream update waits behind a promote of its row
+     - 338
+     - under 1 s
+     - Update hits a row with parked gradients
+   * - ``pipeline_early_miss``
+     - Miss request held while its row is owed
+     - 80,958
+     - 2 s
+     - Fill with stale data
+   * - ``pipeline_no_drain``
+     - Flush drain
+     - 142
+     - under 1 s
+     - Flush done before a gradient is in memory
 
-No model result is recorded yet. What the models find, what their writing
-required to be decided and what each leaves out are added to this section, and
-each counterexample becomes a testbench case.
+In ``pipeline_promote_race``, row B has gradients 1 and 2 parked and gradient 3
+at the stream input. L0 grants B's promote. In the next cycle the entry is not
+yet installed, so L0 grants gradient 3, which hits B through the W select, and
+its add is queued ahead of the replay of gradient 2. This is a fault of the
+architecture, and the stall on a promote in L1 (Arbitration and stalls)
+removes it.
+
+In ``links_engine_queue`` the engine serves miss requests and write-backs from
+one queue. The queue holds a miss request whose fill the slice cannot take,
+because its fill queue is full and the promotes wait for room in the pending
+table. The pending table in turn waits for the engine to take a write-back that
+a flush step queued. The run shows that the integration rule on write-backs
+(Gasherbrum-EMB integration notes, DMA engine) is needed, and with it there is
+no deadlock.
+
+In ``links_late_writeback`` the engine lets a miss request overtake an earlier
+write-back of its row, and the fill returns the old row. The engine's ordering
+rule in the Gasherbrum-EMB integration notes, DMA engine, follows from it.
+
+In ``links_early_miss`` and ``pipeline_early_miss`` the slice sends a miss
+request for a row whose write-back has not been accepted, and the fill returns
+the old row. Both confirm that the miss request must wait for the write-back
+(Write-backs in flight).
+
+In ``pipeline_no_drain`` an update at the stream input when the flush starts
+opens its entry after the marks are set, and the flush is done without it. It
+confirms the drain (Flush and initialization). Writing the model also showed
+that the drain must wait for an update granted at L0 in the cycle that would
+end it.
+
+With the victim exclusion of a slot whose eviction read is pending cleared, the
+pipeline model gave no error in 404,919 states, because its row operations keep
+lookup order. The exclusion is kept, since the model does not represent the
+timing of the row store.
+
+The link model chooses a victim at random, which is sound because a promote
+needs room in the pending table whatever its victim. It has no cycle timing,
+relaxes the stream order between rows and reduces the flush to writing back
+any dirty way without an open entry, with no walk, marks or done. It has no
+resets, fill drops or debug reads.
+
+The pipeline model has one set, so the compare of different sets is not
+exercised. Its row store is an in-order queue of one operation a cycle, so the
+forwarding in the lane groups, the window schedule and ``LANES`` are not
+represented. The engine writes memory when it accepts a write-back. It has no
+resets, initialization walk or debug reads, and it leaves out the flush's
+reserved window, so it shows that the slice can drain but not that the flush is
+never starved. The run with a flush is cut to four gradients (five took about
+four minutes), so a refused promote is reached only in the run without a
+flush.
 
 Testbench
 ~~~~~~~~~
