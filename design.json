@@ -56,7 +56,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/emb_model.py",
+  "model": "model/slice_model.py",
   "macros": [
     "fakeregfile_128x64",
     "fakeram7_256x256",
