@@ -1,0 +1,3 @@
+set place(density) 0.50
+set place(sdc) constraints/func.sdc
+set place(setup_margin) 0.0

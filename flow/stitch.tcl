@@ -1,0 +1,125 @@
+source flow/load.tcl
+read_db $build/3_1_global.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  return [list $x $y]
+}
+
+# scan flops by domain
+set flops {}
+set twins [dict values $scan(flop_map)]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $twins} {
+    lappend flops [list $inst {*}[location $inst] [clock_port $inst]]
+  }
+}
+set total [llength $flops]
+if {$total < $scan(chains)} {
+  error "stitch: $total scan flops for $scan(chains) chains"
+}
+
+# equal strips from south to north, each walked east on its lower half and back west on its upper half
+set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+  set length [expr {$total / $scan(chains) + ($chain < $total % $scan(chains) ? 1 : 0)}]
+  set strip [lrange $flops $start [expr {$start + $length - 1}]]
+  incr start $length
+  set middle [lindex [lsort -integer -index 2 $strip] [expr {$length / 2}] 2]
+  set order {}
+  foreach domain {hclk clk} {
+    set lower {}
+    set upper {}
+    foreach flop $strip {
+      if {[lindex $flop 3] ne $domain} continue
+      if {[lindex $flop 2] < $middle} {
+        lappend lower $flop
+      } else {
+        lappend upper $flop
+      }
+    }
+    lappend order {*}[lsort -integer -index 1 $lower] {*}[lsort -integer -decreasing -index 1 $upper]
+  }
+  while {[string match $scan(no_chain_end) [[lindex $order end 0] getName]]} {
+    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+  }
+  lappend chains $order
+}
+
+# output of a chain element, with a net of its own if it has none
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set latch_master [$db findMaster $scan(lockup)]
+set buffer_master [$db findMaster [lindex $synth(buffer) 0]]
+set lockups 0
+set index 0
+foreach order $chains {
+  set net [[$block findBTerm "$scan(in)\[$index\]"] getNet]
+  set domain ""
+  foreach flop $order {
+    lassign $flop inst x y port
+    if {$domain eq "clk" && $port eq "hclk"} {
+      error "stitch: chain $index passes from the core tree back to the fabric tree"
+    }
+    if {$domain eq "hclk" && $port eq "clk"} {
+      # lockup latch, open while the fabric clock is low, where the chain enters the core tree
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_$index"]
+      $latch setLocation {*}[location $previous]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      [$latch findITerm D] connect $net
+      set net [output_net $latch Q]
+      incr lockups
+    }
+    [$inst findITerm SI] connect $net
+    set net [output_net $inst QN]
+    set domain $port
+    set previous $inst
+  }
+
+  # the tie that held scan_out low goes, and the chain's last QN drives the port
+  set bterm [$block findBTerm "$scan(out)\[$index\]"]
+  set old [$bterm getNet]
+  $bterm disconnect
+  if {[llength [$old getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$old getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    $buffer setLocation {*}[location $previous]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [output_net $buffer Y]
+  }
+  $bterm connect $net
+  puts "stitch: chain $index [llength $order] flops, from [[lindex $order 0 0] getName] to [$previous getName]"
+  incr index
+}
+puts "stitch: $total flops in $scan(chains) chains, $lockups lockup latches"
+
+global_connect
+write_db $build/3_2_stitch.odb
