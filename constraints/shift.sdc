@@ -24,7 +24,7 @@ set_input_delay {*}$test -min 0 $inputs
 set_output_delay {*}$test -max $budget [all_outputs]
 set_output_delay {*}$test -min 0 [all_outputs]
 
-# both resets are asserted asynchronously and released through reset_sync, so their
+# both resets are asynchronous inputs that reach only the two flip-flops of their reset_sync, so their
 # inputs are bounded by one core period and have no hold check
 set_input_delay {*}$test 0 [get_ports {rst_n hresetn}]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
