@@ -72,7 +72,8 @@ records.
      - Entries open at the start are marked and written back when they close.
        Done waits for the walk, the marks and the link, and the flush gets one
        row window in four.
-     - ``flush``
+     - ``flush``, with done checked against the bound that one window in
+       four gives under a full hit stream
    * - R6
      - A reset in mid-traffic. A miss-table entry whose gate enable is low gets
        no clock edge, keeps its row after the reset, and its slots are handed
@@ -186,10 +187,11 @@ records.
        its add is queued ahead of the replay of gradient 2, so B's gradients
        are applied out of stream order.
      - Serious
-     - A stream update also waits while a promote of its own row is in L1.
-     - ``pipeline_promote_race``, ``pipeline``. Case of ``replay`` to be
-       added: an update of a row with parked gradients at every offset of 0
-       to 4 cycles after the row's fill is accepted.
+     - A stream update also waits while a promote of its own row is in L0
+       or L1.
+     - ``pipeline_promote_race``, ``pipeline``, and ``replay`` with an
+       update of a row with parked gradients at every offset of 0 to 4 cycles
+       after the row's fill is accepted
 
 The first review also recomputed the hit schedule at ``LANES`` = 4 and 8, the
 port budgets, the pin counts per edge, the outline with its macro area, the

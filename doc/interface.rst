@@ -230,13 +230,21 @@ A beat is accepted at a rising edge of ``clk`` with ``s_upd_tvalid`` and
 ``s_upd_tready`` both high. When every update hits and no other work is
 pending, the slice accepts one row every ``16/LANES`` cycles without a gap,
 which is one beat a cycle at ``LANES`` = 8 and one beat every two cycles at
-``LANES`` = 4. ``s_upd_tready`` can fall and rise at any cycle. It falls when
-the miss table (16 entries) or the miss buffer (64 gradients) is full, or has
-one place left while the update before is still being looked up, even if the
-next update would hit. It also falls when the next update is for a row whose
-promote has been granted but whose parked gradients have not all been issued,
-while a lookup of higher priority takes the row window, and during a core reset
-and the initialization that follows it.
+``LANES`` = 4. ``s_upd_tready`` can fall and rise at any cycle. It is low in
+these cases.
+
+* The next beat is the last beat of a row, and the free entries of the miss
+  table (16) or the free places of the miss buffer (64) do not exceed the
+  rows accepted earlier whose lookup has not been completed. This holds even
+  if the row would hit, and the last beat waits on the link.
+* The slice already holds three beats, a row and a half, that wait for the
+  stream's next lookup. That lookup is made at most once a row window. It
+  waits while its row has a granted promote whose parked gradients have not
+  all been issued, while its set is that of a flush step or of the close of a
+  marked entry whose write-back reads have not all taken place, while a
+  promote, a replay or a debug read takes the row window, and while a window
+  is kept for a flush's write-back reads.
+* During a core reset and the initialization that follows it.
 
 The slice checks the framing of every accepted beat.
 
@@ -246,8 +254,9 @@ The slice checks the framing of every accepted beat.
   held beat 0, which is counted once in FRAME_ERRORS. The new beat is then
   taken as beat 0 of the next row.
 
-A row whose two beats are well framed is counted in UPDATES when its beat 1 is
-accepted. Every such row is then counted once in HITS or in MISSES when its
+A row whose two beats are well framed is counted in UPDATES one cycle after
+its beat 1 is accepted, and a framing error in FRAME_ERRORS one cycle after
+the beat that shows it is accepted. Every such row is then counted once in HITS or in MISSES when its
 lookup is made, so HITS + MISSES equals UPDATES once the stream is idle and no
 update waits. Replays of parked gradients are counted in neither.
 
@@ -292,7 +301,10 @@ entry for the row is already open and its fill is not yet installed, in which
 case the update joins that entry. Each new entry sends exactly one miss
 request. A row therefore has at most one miss request outstanding, and at most
 16 are outstanding in all. MISS_REQS counts the requests accepted on
-``miss_ready``. The order of miss requests for different rows is free.
+``miss_ready``. The order of miss requests for different rows is free. For
+example, the slice sends the request of its lowest-numbered miss entry first,
+and a request held back by a pending write-back of its row holds back the
+requests behind it.
 
 Fills
 ~~~~~
@@ -362,7 +374,9 @@ A promote chooses its victim among the eligible ways of the set. An invalid way
 is taken first (the lowest such way), and otherwise the way with the smallest
 use counter, the lowest way on a tie. A way is not eligible while it is the
 slot of an installed miss entry that still has gradients to replay, or while
-a write-back read of its slot is pending. The installed way gets the new tag,
+a write-back read of its slot is pending. The slice makes the second case
+impossible, because it looks up no promote while any write-back read decided
+by a flush step or a close is pending. The installed way gets the new tag,
 valid = 1, dirty = 1 and counter = 1, and its row is the dequantized fill plus
 the entry's first parked gradient. A valid dirty victim is written back with
 its newest content, and a valid clean victim is dropped. For example, with
@@ -384,12 +398,20 @@ A way that a flush writes back is left valid and clean, and its counter is
 not changed.
 
 Lookups are made one a cycle, in this priority order: fill promote, replay,
-debug read, stream update, flush step. While a flush runs it is given at least
-one row window in four. A row window is ``16/LANES`` cycles, and every row
-operation (update, promote, eviction read, debug read) takes one window.
-Every lookup sees the set state that all earlier lookups have written, and
-every row operation sees the row content that all earlier row operations have
-left, whatever the distance between them.
+debug read, stream update, close of a marked entry, flush step. A row window
+is ``16/LANES`` cycles, and every row operation (update, promote, eviction
+read, debug read) takes one window. Promotes, replays, debug reads and stream
+updates are looked up only in the first cycle of a window. Flush steps and
+closes can be looked up in any cycle, and their write-back reads take windows
+that no other row operation uses. While such a read waits, every fourth window
+is kept for it, so a flush is never starved. Every lookup sees the set state
+that all earlier lookups have written, and every row operation sees the row
+content that all earlier row operations have left, whatever the distance
+between them.
+
+Latencies that this document does not give depend on the traffic and are
+not specified. The Gasherbrum-EMB specification, Pipeline, gives those of an
+otherwise idle slice.
 
 Arithmetic
 ----------
@@ -965,9 +987,10 @@ is fixed as below or stated to be free.
      - Lookup order decides. An earlier update is in the write-back, and a
        later one misses, is parked and gets its miss request once the
        write-back has been accepted.
-   * - Promote whose victim slot has a write-back read pending
-     - The slot is not eligible. The promote takes another eligible way or is
-       refused and retried.
+   * - Promote while a write-back read is pending
+     - The promote waits until every pending write-back read has taken place
+       and then chooses its victim among the eligible ways. No slot with a
+       pending read is ever chosen.
    * - Promote with no eligible way
      - Refused, and retried when a way of its set becomes eligible. Replays,
        debug reads and stream updates go on.
@@ -977,7 +1000,8 @@ is fixed as below or stated to be free.
      - Dropped and counted in FILL_DROPS.
    * - Replays of two rows
      - The order between the rows is free. The gradients of each row are
-       applied in stream order.
+       applied in stream order. For example, the slice replays the row of its
+       lowest-numbered installed miss entry first.
    * - Debug read of a row being updated, filled or evicted
      - The read takes its place in lookup order and returns the content of
        the earlier operations only.
@@ -986,14 +1010,19 @@ is fixed as below or stated to be free.
    * - Flush start during a flush
      - Ignored. The running flush is not changed.
    * - Flush step and update on one set
-     - Lookup order decides. A way that an update makes dirty after its flush
-       step stays dirty.
+     - Lookup order decides. An update looked up after the flush step waits
+       until the step's write-back reads have taken place, so the write-back
+       holds exactly the updates looked up before the step. A way that an
+       update makes dirty after its flush step stays dirty.
    * - Counter event in the cycle of a COUNT_CLEAR write
      - The clear wins and the event is not counted.
    * - SEED write during a requantization
-     - The written seed replaces the lane's state between two of its steps.
-       Elements before use the old sequence and the rest continue from the
-       seed. Which element is the first to use the new sequence is free.
+     - The write wins over a step of the same cycle. The element of that step
+       takes its ``r`` from the old sequence, and the state then holds the
+       written seed without that step. Every element before it also uses the
+       old sequence, and the next element takes ``r`` from the first step of
+       the seed. Which element is the first to use the new sequence is
+       free.
    * - SEED read during a requantization
      - The read returns a state of the lane's sequence before or after any of
        the steps in progress.

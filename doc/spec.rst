@@ -76,8 +76,9 @@ Units
      - Stream slave with a skid buffer, two-beat row assembly and the framing
        check
    * - ``lookup``
-     - One lookup a cycle for promotes, replays, debug reads, stream updates
-       and flush steps. Arbiter, tag-store access and the set-state update.
+     - One lookup a cycle for promotes, replays, debug reads, stream updates,
+       closes of marked entries and flush steps. Arbiter, row windows,
+       tag-store access and the set-state update.
    * - ``miss_ctrl``
      - Miss table of 16 entries with row match and gradient lists, free list
        of the miss buffer, replay, write-back pending table and the miss
@@ -97,7 +98,8 @@ Units
      - Max-magnitude reduction over the row and the choice of the new
        exponent
    * - ``evict_q``
-     - Two-entry queue of requantized rows ahead of the write-back link
+     - Two-entry queue of requantized rows ahead of the write-back link, and
+       the two eviction credits
    * - ``fill_in``
      - Fill link sink and two-entry fill queue
    * - ``ahb_slave``
@@ -118,17 +120,43 @@ Pipeline
 Lookup
 ~~~~~~
 
-The lookup is a three-register pipeline (L0, L1 and the write-back register W)
-that makes one lookup a cycle. Every promote, replay, debug read, stream update
-and flush step goes through it, and each must see the set state that its
-predecessor wrote, so the set-state update is a single-cycle loop.
+The lookup pipeline makes at most one lookup a cycle. Every promote, replay,
+debug read, stream update, flush step and close of a marked entry goes through
+it, and each must see the set state that its predecessor wrote, so the
+set-state update is a single-cycle loop. A lookup granted in cycle ``c`` passes
+these stages.
 
-In L0 the arbiter picks one request in the priority order given in the
-Gasherbrum-EMB interface, Cache policy, and the set index is registered into
-the read ports of T0 and T1. L0 also compares the set with the set now in L1
-and with the set now in W, and registers both results. In L1 the two macros
-return the four ways, and for each way a 3:1 select takes the newest copy of
-the set.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Stage
+     - Cycle
+     - Work
+   * - Grant
+     - ``c``
+     - The arbiter picks one request, which is registered into L0.
+   * - L0
+     - ``c + 1``
+     - L0 drives the read address of T0 and T1. The set is compared with the
+       set in L1 and with the set in W, and both results are registered.
+   * - L1
+     - ``c + 2``
+     - The macros return the four ways, and a 3:1 select per way takes the
+       newest copy of the set. The tag match, the counter increment with
+       halving and the victim choice follow. Miss-table changes of the lookup
+       take effect at the end of the cycle.
+   * - W
+     - ``c + 3``
+     - W holds the new set state and drives the write port. The row
+       operation of the lookup is passed to the row store, and write-back
+       pending entries are added at the end of the cycle.
+   * - Tag write
+     - edge ``c + 4``
+     - T0 and T1 are written, and W moves into W2.
+
+Every lookup writes its set back through W, unchanged where nothing changed.
+The select in L1 works as follows.
 
 * If the set matched L1, the previous lookup's result is taken from W.
 * Otherwise, if it matched W, the result of the lookup before that is taken
@@ -136,65 +164,246 @@ the set.
 * Otherwise the RAM data is current.
 
 W2 is needed because W is written into the tag RAM at the same edge at which
-the next-but-one lookup reads it, and at that edge the content of W moves into
-W2. The selected ways then give the tag match, the hit way's counter increment
-with halving of the set at 255, and the victim choice, which starts from the
-selected counters in parallel with the tag match. The new set state is
-captured in W, which drives the write port of T0 and T1 during the next cycle.
+a lookup granted two cycles later reads it. The victim choice starts from the
+selected counters in parallel with the tag match. A way is not eligible while
+an installed miss entry that still has gradients to replay holds its slot. A
+slot with a pending eviction read is never offered to a promote, because a
+promote waits while any eviction read is pending (Ordering of write-backs), so
+the lookup keeps no mask of such slots.
 
-The victim choice also needs the eligibility of each way. A way is excluded
-while the miss table holds an installed entry for its slot with gradients left
-to replay, or while the write-back pending table holds an eviction read for its
-slot that has not taken place.
+Row windows
+~~~~~~~~~~~
+
+A row window is ``16/LANES`` cycles, two at ``LANES`` = 8 and four at
+``LANES`` = 4, counted from the end of the core reset. Promotes, replays,
+debug reads and stream updates are granted only in the first cycle of a
+window, so each owns one window of the row store. Flush steps and closes of
+marked entries make no row operation of their own. They can be granted in any
+cycle and have the lowest priority in a window's first cycle, so under a full
+hit stream at ``LANES`` = 8 the walk uses the second cycles of the windows.
+
+The row store takes one row operation in the last cycle of each window. A
+lookup granted in a window's first cycle reaches W in a window's last cycle,
+the same window at ``LANES`` = 4 and the next one at ``LANES`` = 8, so its row
+operation never waits. The row operations are an update (a stream hit or a
+replay), a promote, which also sends the old content of a
+valid dirty victim to the eviction path, an eviction read and a debug row
+read. A window whose lookup makes no row operation is free. That is the case
+for a stream update that misses, a TAG read, a flush step, a close and a
+window without a lookup. The row store then issues the oldest pending eviction
+read of the write-back pending table in it, if an eviction credit is free.
+
+Every fourth window is reserved. While an eviction read is pending and a
+credit is free, the first cycle of a reserved window grants no promote,
+replay, debug read or stream update, so the read is issued in that window at
+the latest. Under a full hit stream the reads of a flush thus take one window
+in four, and the stream keeps the other three.
+
+.. list-table:: Row operation of a lookup granted in cycle ``c``
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Edge
+   * - First parked gradient of a promote or a replay read from M0
+     - ``c + 3``, registered at ``c + 4``
+   * - Gradient of a stream miss written into M0, from a register
+     - ``c + 4``
+   * - Row operation registered in group A
+     - ``c + 4``
+   * - Group A reads H0 or H1
+     - ``c + 5``
+   * - Group B reads H2 or H3
+     - ``c + 6``
+   * - Each half written back
+     - ``16/LANES + 3`` after its read
+
+A hit is therefore written 10 and 11 cycles after its grant at ``LANES`` = 8,
+and 12 and 13 cycles after it at ``LANES`` = 4.
 
 Arbitration and stalls
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Among the requests that may proceed, L0 grants the first in the priority
-order. A request that waits does not block those of lower priority. The lookup in L1 has not yet
-changed the tables that L0 reads, so every condition below counts it as if it
-had.
+Among the requests that may proceed in a cycle, L0 grants the first in the
+priority order fill promote, replay, debug read, stream update, close of a
+marked entry and flush step. A request that waits does not block those of
+lower priority.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 18 20 62
 
    * - Request
+     - Cycles
      - Waits while
-   * - Every lookup
-     - The row store cannot take its row operations behind those of the
-       lookup in L1. An eviction read also waits for a free entry of
-       ``evict_q``.
    * - Fill promote
-     - The write-back pending table has no room for one more row after the
-       rows that the lookup in L1 can add (one for a promote or the close of a
-       marked entry, four for a flush step), or no way of its set is
-       eligible.
+     - First of a window
+     - The head of ``fill_in`` has no matching entry, all four ways of its
+       set belong to installed entries, or its own promote is in flight. No
+       eviction credit is free, an eviction read is pending, a flush step or
+       close is in L0, L1 or W, or the pending table is full.
+   * - Replay
+     - First of a window
+     - Only the window rule applies.
+   * - Debug read
+     - First of a window
+     - Only the window rule applies. A request is served once, and the next
+       one is taken after ``dbg_req`` has been low.
    * - Stream update
-     - Its row has an installed entry or a promote in L1, or no free
-       miss-table entry or no free miss-buffer slot would remain with the
-       update in L1 counted as a miss.
-   * - Flush step
-     - The pending table has no room for four rows, counted as for a promote.
+     - First of a window
+     - Its row has an installed entry, or a promote of its row is in L0 or
+       L1. Its set is the set of the last flush step or close while that
+       lookup is in L0, L1 or W or any eviction read is pending. The free
+       miss-table entries or the free M0 addresses do not exceed the stream
+       lookups in L0, L1 and W.
    * - Close of a marked entry
-     - The pending table has no room for one row, counted as for a promote.
+     - Any
+     - An eviction read is pending, a flush step or close is in L0, L1 or W,
+       or the pending table has no free entry, or fewer than two while a
+       promote is in L0, L1 or W.
+   * - Flush step
+     - Any
+     - As for a close, with four free entries, five while a promote is in
+       flight. A close that waits to be granted goes first.
 
-Only one promote is in flight at a time, so L0 does not grant the fill at the
-head of ``fill_in`` again while its promote is in L1. A promote whose
-eligibility test in L0 was made stale by the lookup in L1 finds no eligible way in L1. It is then
-refused without any change, and the fill stays at the head of ``fill_in``.
+The first four requests are also held in the first cycle of a reserved window
+while an eviction read is pending and a credit is free (Row windows).
 
-A hit waits for room in the miss table and the miss buffer as well, because
-whether an update hits is known only in L1. An update of a row whose promote
-is in L1 waits as well, because the entry is not yet installed in that cycle.
-If it were granted, it would hit the new row through the W select, and its add
-would be queued ahead of the remaining replays of the row.
+The free counts of the miss table and M0 follow the table one cycle late,
+which is why the stream condition counts the lookup in W as well. A hit waits
+for this room too, because whether an update hits is known only in L1.
 
-Miss-table entries change in L1. A stream update that misses opens or joins
-its entry in its L1 cycle, and a promote installs its entry there. A replay
-takes its gradient off the entry's list when L0 grants it, so the next replay of
-the entry can follow in the next cycle, and the entry closes in the L1 cycle of
-its last replay, or of its promote if it held one gradient.
+An update of a row whose promote is in L0 or L1 waits, because the entry is
+installed only at the end of the promote's L1. If it were granted, it would
+hit the new row through the W select, and its add would be queued ahead of the
+remaining replays of the row. From the end of L1 on, the installed entry holds
+the update back.
+
+Ordering of write-backs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Write-backs leave in the order of the lookups that decided them, and at most
+one set has eviction reads pending at any time. Three rules keep this.
+
+* A flush step or close is granted only when no eviction read is pending and
+  no flush step or close is in L0, L1 or W.
+* A promote is granted only when no eviction read is pending and no flush step
+  or close is in L0, L1 or W. Its own eviction read is its row operation, so
+  its victim is read before any later write of the slot.
+* A stream update to the set of the last flush step or close waits while that
+  lookup is in flight or its eviction reads are pending.
+
+The last rule keeps lookup order for the content of a flush write-back, which
+holds every update looked up before its flush step and none after it. Without
+the rule, an update granted after the step would have its row operation issued
+ahead of the deferred read, and the write-back would carry a gradient that the
+way also holds as dirty. Replays
+and debug reads do not wait, because a flush step skips the ways of installed
+entries and a debug read changes no row.
+
+Write-back pending table
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Rule
+   * - Size
+     - 8 entries of row ID and way, first in first out
+   * - Added
+     - At the end of the deciding lookup's W. A promote adds its valid dirty
+       victim, a flush step every valid dirty way that no installed entry
+       holds, and a close the hit way if it is dirty.
+   * - Read
+     - A promote's entry is read by its own row operation. Other entries are
+       read oldest first in free or reserved windows.
+   * - Left
+     - Oldest first, when ``wb_ready`` accepts a write-back
+   * - Room for a grant
+     - One entry for a promote. One for a close and four for a flush step,
+       each with one more while a promote is in L0, L1 or W.
+
+A miss request whose row is in the table waits until the row has left it.
+
+Eviction credits
+~~~~~~~~~~~~~~~~
+
+There are two credits, one for each entry of ``evict_q``. A promote needs a
+free credit to be granted and reserves it at its grant. It returns the credit
+at W if it has no valid dirty victim or is refused, and otherwise keeps it for
+its eviction. A deferred eviction read takes a credit when it is issued. A
+credit returns when ``wb_ready`` accepts a write-back.
+
+Misses, fills and replay
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stream update that misses opens a miss-table entry or joins the entry that is
+already open for its row and not yet installed. Its gradient is parked in M0 at
+a free slot, which is appended to the entry's gradient list, and a new entry
+queues one miss request. A fill is matched to its entry by row ID and requests
+a promote lookup. The promote installs the row in the victim way, the lanes
+dequantize the fill, and the first parked gradient is added on the way to the
+row write. The rest of the gradients are replayed in order, ahead of new
+stream updates. From its promote on, the entry takes no new gradients, so
+gradients reach a row in stream order, and every entry closes within as many
+row windows as it has gradients.
+
+.. list-table:: Miss-table changes
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Change
+     - When
+   * - Open or join
+     - End of the stream update's L1
+   * - Install
+     - End of the promote's L1. The M0 address of the first gradient is freed.
+   * - Replay
+     - At the grant. The entry's head advances and the gradient's M0 address is
+       freed.
+   * - Close
+     - At the grant of the last replay, or at the install of an entry with one
+       gradient. A marked entry then waits as closing until its close lookup
+       is granted, and it is freed at that grant.
+   * - Mark
+     - Every open and installed entry, at the edge at which the flush drain
+       ends. An entry opened at that edge is not marked.
+
+.. list-table:: Choice between entries
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Choice
+     - Rule
+   * - New entry and M0 address
+     - The lowest free index of each, chosen one cycle ahead
+   * - Replay
+     - The installed entry of lowest index
+   * - Miss request
+     - The entry of lowest index whose request has not been sent. If its row
+       is in the write-back pending table, the requests behind it wait too.
+   * - Close
+     - The closing entry of lowest index, ahead of the walk
+
+The stream input has a skid buffer of two beats and a beat 0 register. The
+last beat of a row is accepted only while the free miss-table entries and the
+free M0 addresses both exceed the rows that have been accepted and whose lookup has
+not yet left W. ``s_upd_tready`` therefore falls when the table or the buffer
+nears its limit, even for a row that would hit, and a row that could not be
+parked waits on the link with its last beat.
+
+The fill at the head of ``fill_in`` is matched against the miss table through a
+register, so a new head is judged one cycle after it arrives. A head without a
+match is dropped and counted. Only the head requests a promote, and it requests
+no second one from its grant until group B has taken the fill. Its request is
+the level that not all four ways of its set belong to installed entries. A
+promote that still finds no eligible way in L1 is refused without any change,
+the head's request is released at W, and the fill stays at the head. Because
+replays rank above stream updates and an installed entry takes no new
+gradients, an entry of the set always closes, so a refused promote cannot wait
+for ever.
 
 Row-store schedule
 ~~~~~~~~~~~~~~~~~~
@@ -203,75 +412,83 @@ H0 and H1 read on even cycles and write on odd cycles, and H2 and H3 do the
 reverse. A row operation reads its first half from H0 or H1 and its second
 half from H2 or H3 one cycle later, and each half is written back an odd number
 of cycles after its read, so a read and a write never meet in one macro. Every
-row operation (update, promote, eviction read, debug read) takes one read slot
-and one write slot of this schedule, so a window of ``16/LANES`` cycles carries
-one row read and one row write. Row operations are issued in lookup order, so
-a slot is always read before it is written again.
-
-Every SRAM input is driven from a register, and every SRAM output is
-registered before the lanes.
+row operation takes one read slot and one write slot of this schedule, so a
+window carries one row read and one row write. Row operations are issued in
+lookup order, with deferred eviction reads in the free windows, so a slot is
+always read before it is written again. Every SRAM input is driven from a
+register, and every SRAM output is registered before the lanes.
 
 Lanes and forwarding
 ~~~~~~~~~~~~~~~~~~~~
 
 Each lane group holds its half-row in a 256-bit register and processes it with
-``K = LANES/2`` lanes over ``8/K`` cycles. The FP add takes two stages, so a
-half-row is written ``8/K + 3`` cycles after its read, five cycles at
-``LANES`` = 8 and seven at ``LANES`` = 4. At ``LANES`` = 8 the next two
-operations of the group read before that write. Each group therefore keeps the
-results of its two operations in flight, tagged with their slots, and a read
-whose slot matches takes the newer result in place of the RAM data. The same
-forwarding serves the add, the reduction and debug reads, so back-to-back
-updates of one row run at full rate.
+``K = LANES/2`` lanes in ``P = 16/LANES`` phases, one element a lane in each
+phase. The fill of a promote is dequantized to an exact BF16 value in the
+operand stage, so a promote uses the adder of an update. The adder has a near
+path for equal or adjacent exponents, which subtracts in the first stage and
+normalizes in the second, and a far path. With ``R`` the edge at which the
+group reads its macro and ``j`` the phase, the group's timing is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Event
+     - Edge
+   * - Operation registered in the group
+     - ``R``
+   * - Half-row register loaded
+     - ``R + 1``
+   * - Operand stage of phase ``j`` (dequantization, delta select)
+     - ``R + 1 + j``
+   * - First add stage of phase ``j``
+     - ``R + 2 + j``
+   * - Second add stage into the write register of phase ``j``
+     - ``R + 3 + j``
+   * - Half-row written into the macro
+     - ``R + P + 3``
+   * - Debug value valid
+     - ``R + P + 1``
+   * - Partial maximum to ``row_max``, group B one cycle later
+     - ``R + P + 2``
+   * - Exponent back from ``row_max``
+     - ``R_A + P + 4``
+   * - Requantized halves of both groups to ``evict_q``
+     - ``R_A + 2P + 5``
+
+``R_A`` is group A's read edge. A half-row is thus written five cycles after
+its read at ``LANES`` = 8 and seven at ``LANES`` = 4, and the next two
+operations of the group can read before that write. Each group therefore
+forwards its two writes in flight, tagged with their slots. The newer one is
+taken from the write register in every phase, and at ``LANES`` = 8 the older
+one is loaded into the half-row register at ``R + 1``. The forwarding serves
+the add, the reduction and debug reads alike, so back-to-back updates of one
+row run at full rate.
 
 Eviction path
 ~~~~~~~~~~~~~
 
-An eviction read copies each half-row into the group's eviction register, which
-frees the half-row register for the next window while the exponent is found.
-An eviction therefore costs one row window. Each group finds the largest
-magnitude of its eight elements and flags a NaN or an infinity. ``row_max``
-compares the two partial results, chooses the exponent as given in the
-Gasherbrum-EMB interface, Requantization, and returns it to both groups, whose
-lanes then scale and round the elements with their LFSR bits. The requantized
-row enters ``evict_q``, and ``row_store`` issues an eviction only when
-``evict_q`` has a free entry. The path has a fixed latency, so evictions leave
-in the order in which they were issued.
+An eviction copies each half-row into the group's eviction register, which
+frees the half-row register for the next window while the exponent is found,
+so an eviction costs one row window. Evictions back to back wait in a chain of
+these registers, three half-rows deep in group A at ``LANES`` = 8 and two deep
+otherwise. Each group finds the largest magnitude of its half and flags a NaN
+or an infinity, and ``row_max`` works out the exponent of each group as given
+in the Gasherbrum-EMB interface, Requantization, keeps the larger and returns
+it to both groups. Requantization takes two cycles a phase. ``evict_q`` takes
+the row ID when the eviction is issued, and the two requantized halves and the
+exponent arrive together. The path has a fixed latency, so evictions leave in
+issue order. In simulation at ``LANES`` = 8, ``wb_valid`` rises 12 cycles
+after the eviction's row operation is issued.
 
-Misses, fills and replay
-~~~~~~~~~~~~~~~~~~~~~~~~
+Debug reads
+~~~~~~~~~~~
 
-A stream update that misses opens a miss-table entry or joins the entry that is
-already open for its row and not yet installed. Its gradient is parked in M0 at
-a free address, which is appended to the entry's gradient list, and a new entry
-queues one miss request. A stream update waits at L0 while the miss table or
-M0 could run out, as given under Arbitration and stalls.
-
-A fill is matched to its entry by row ID in ``fill_in`` and requests a promote
-lookup. The promote installs the row in the victim way, the lanes dequantize
-the fill, and the first parked gradient is added on the way to the row write.
-The rest of the gradients are replayed in order, ahead of new stream updates.
-From its promote on, the entry takes no new gradients, and an update to that
-row waits at L0 until the last parked gradient has been issued. Gradients thus
-reach a row in stream order, and every entry closes within as many row windows
-as it has gradients.
-
-A promote that finds no eligible victim is refused. The fill stays at the head
-of ``fill_in``, and its lookup request is a level that is raised whenever some
-way of its set is eligible. Because replays rank above stream updates and an
-installed entry takes no new gradients, an entry of the set always closes, so a
-refused promote cannot wait for ever.
-
-Write-backs in flight
-~~~~~~~~~~~~~~~~~~~~~
-
-The lookup that decides a write-back (a promote with a valid dirty victim, a
-flush step or the close of a marked entry) records the row ID and the slot in
-the write-back pending table, which holds them until the write-back link has
-accepted the transfer. A miss for a row in the table is parked as usual, but
-its miss request waits until the row has left the table. A slot whose eviction
-read is still pending is not a victim, because a promote that took it would
-overwrite the row before it was read.
+A debug read is granted in the first cycle of a window. A row read goes only
+to the lane group that holds the element and returns through the forwarding
+of that group, ``16/LANES + 1`` cycles after the group's read. A TAG read is
+answered from the newest copy of the set selected in L1, when the lookup is in
+W. It makes no row operation, so its window is free for an eviction read.
 
 Flush and initialization
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -281,20 +498,23 @@ the write port of the tag RAMs, one set a cycle, and no port accepts a
 transfer until it ends.
 
 A flush runs in the lookup pipeline as flush steps of lowest priority, one
-lookup a set, and it is given a reserved row window in four while it runs, so
-it finishes under full traffic. The miss table carries a mark bit per entry,
-which the flush sets on every open entry after the drain, and the close of a
-marked entry issues one more lookup that queues its row and cleans it. The
-steps and the condition for done are given in the Gasherbrum-EMB interface,
-Flush.
+lookup a set in order, and a close lookup of a marked entry goes ahead of the
+walk. The steps and the condition for done are given in the Gasherbrum-EMB
+interface, Flush.
 
-The drain ends in the first cycle in which no update accepted before the start
-waits at the stream input or is in L1, and none is granted at L0 in that cycle.
-An update granted in that cycle would otherwise open its entry in L1 one cycle
-after the marks were set, and the flush would finish without it. When the walk
-and the last marked entry have finished, the flush flags the entries of the
-write-back pending table that exist in that cycle, and done is set when the
-last flagged entry has left the table.
+The drain marks the rows accepted before the start. In the start cycle the
+beats in the skid buffer, the beat accepted in that cycle, the stream lookup in
+L0 and a stream lookup granted in that cycle are marked, and a row carries the
+mark of its last beat. The drain ends in the first cycle in which no marked
+last beat waits at the stream input and no marked stream lookup is in L0 or
+L1, and the open and installed entries are marked at the end of that cycle. A
+marked update keeps its last beat at the input in the cycle of its grant, so
+the drain cannot end in that cycle and leave the update's entry unmarked.
+
+Once the walk is over, no marked entry remains open, installed or closing,
+and no flush step or close is in L0, L1 or W, the flush records the number of
+entries in the write-back pending table, less one if a write-back is accepted
+in that cycle. Done is set when that many write-backs have been accepted.
 
 Control registers
 ~~~~~~~~~~~~~~~~~
@@ -722,10 +942,12 @@ Throughput
 ~~~~~~~~~~
 
 A hit takes one row window, so the hit rate is one row every ``16/LANES``
-cycles. In the sustained workload every update takes one window as a hit, a
-promote or a replay, and every miss with a dirty victim adds one window for the
-eviction. With 10% misses and every victim dirty, 100 rows take 110 windows,
-which gives about 91% of the hit rate by estimate against the required 80%.
+cycles. In the sustained workload a hit takes one window. A miss takes two,
+one for its own lookup, which makes no row operation, and one for the promote,
+whose row operation also reads out a dirty victim. Each further gradient of
+the row takes one window as a replay. With 10% misses of one gradient each, 100
+rows take 110 windows, which gives about 91% of the hit rate by estimate
+against the required 80%.
 
 Verification
 ------------
@@ -829,8 +1051,9 @@ In ``pipeline_promote_race``, row B has gradients 1 and 2 parked and gradient 3
 at the stream input. L0 grants B's promote. In the next cycle the entry is not
 yet installed, so L0 grants gradient 3, which hits B through the W select, and
 its add is queued ahead of the replay of gradient 2. This is a fault of the
-architecture, and the stall on a promote in L1 (Arbitration and stalls)
-removes it.
+architecture, and the stall of an update behind a promote of its row in L0 or
+L1 (Arbitration and stalls) removes it. The ``replay`` run of the testbench
+repeats the case.
 
 In ``links_engine_queue`` the engine serves miss requests and write-backs from
 one queue. The queue holds a miss request whose fill the slice cannot take,
@@ -847,7 +1070,7 @@ rule in the Gasherbrum-EMB integration notes, DMA engine, follows from it.
 In ``links_early_miss`` and ``pipeline_early_miss`` the slice sends a miss
 request for a row whose write-back has not been accepted, and the fill returns
 the old row. Both confirm that the miss request must wait for the write-back
-(Write-backs in flight).
+(Write-back pending table).
 
 In ``pipeline_no_drain`` an update at the stream input when the flush starts
 opens its entry after the marks are set, and the flush is done without it. It
@@ -874,14 +1097,17 @@ resets, initialization walk or debug reads, and it leaves out the flush's
 reserved window, so it shows that the slice can drain but not that the flush is
 never starved. The run with a flush is cut to four gradients (five took about
 four minutes), so a refused promote is reached only in the run without a
-flush.
+flush. The deferred eviction reads, the reserved window and the stall of
+stream updates on the set of a flush step, which the RTL adds, are not in the
+model, and the ``flush`` run of the testbench covers them.
 
 Testbench
 ~~~~~~~~~
 
 The self-checking SystemVerilog testbench is written from the Gasherbrum-EMB
 interface by another author than the RTL's. It checks results through the
-write-backs and the debug reads against the reference model.
+write-backs and the debug reads against the reference model. Each run is
+selected with ``+test=`` and has a watchdog.
 
 .. list-table::
    :header-rows: 1
@@ -895,28 +1121,81 @@ write-backs and the debug reads against the reference model.
      - 90% hits over repeated rows with fills returning 200 cycles after their
        request, prints ``FIGURE sustained_rate_pct``. It is the power workload.
    * - ``replay``
-     - Misses, parked gradients and replay, five rows of one set with
-       back-to-back fills
+     - Joins with the fills away, the miss table full, the miss buffer full,
+       five rows of one set with back-to-back fills. An update of a row with
+       parked gradients is swept over offsets from before to after the fill of
+       its row, covering every offset of 0 to 4 cycles after the fill is
+       accepted (the case of ``pipeline_promote_race``). A twin row that
+       differs in bit 18 is updated alongside.
    * - ``evict``
-     - Evictions and requantization at the range ends
+     - Evictions and requantization at the range ends, an update to the
+       victim 0 to 12 cycles after its fill with ``wb_ready`` low, random
+       seeds
    * - ``hazards``
-     - Lookups s, t, s and s, s, s, updates r, q, r and r, r, r at full rate,
-       update then eviction and fill then hit one and two windows apart,
-       updates to a victim within 1 to 10 cycles of its promote with
-       ``wb_ready`` low
+     - Lookups s, t, s and s, s, s with a promote or flush steps in the
+       middle, updates r, q, r and r, r, r at full rate, an update and a
+       promote that evicts its row, and a fill and hits of its row, at several
+       distances
    * - ``flush``
-     - Flush with misses outstanding and traffic running
+     - A flush under a hit stream at the full rate, which must be done within
+       ``16/LANES`` x (4 x (128 + closes + write-backs) + promotes and
+       replays) + 200 cycles, the bound that one window in four gives, while
+       the stream keeps at least 22 rows in every 32 windows. The same with
+       three marked entries that replay ten gradients each. Updates of the
+       walk's first set 0 to 8 cycles after the start, while its eviction
+       reads wait, with each way's dirty bit checked against its write-backs.
+       A flush that starts during a replay writes the row back once. A flush
+       with misses outstanding and traffic running, the drain of accepted
+       updates with an eviction held on ``wb_ready``, and a fifth row's fill
+       during the flush.
    * - ``ahb``
-     - Register map, error responses and debug reads
+     - Register map, error responses, debug reads, a directed set for use
+       counters, halving and the victim choice, seeds of all ones and then
+       zero on every lane
    * - ``core_reset``
-     - Core reset alone in mid-traffic, stale fills, a stream resumed mid-row
+     - Core reset alone in mid-traffic, stale fills, a stream resumed mid-row,
+       a refused promote of a fifth row of a set across the reset and the
+       first promote after it, a reset at the minimum length during a flush
    * - ``fabric_reset``
-     - Fabric reset alone in mid-traffic and during register accesses
+     - Fabric reset alone in mid-traffic and during register accesses, and an
+       access at edge ``m + 2``
    * - ``resets``
-     - Both resets at their minimum length, together, from a random state and
-       in each cycle of a register access
+     - Both resets at their minimum length, together, from a random state,
+       released in either order, a core reset at each ``clk`` cycle and a
+       fabric reset at each ``hclk`` cycle of a register access
    * - ``backpressure``
-     - Random ready and valid on every link and the stream
+     - Random ready and valid on every link and the stream, with
+       ``wb_ready`` held low for 400 cycles
+   * - ``mixed``
+     - Random traffic on every link with four flushes, each started right
+       after a framing error
+
+The sign-off command's mutant check passed its bars on its first run, with
+eight survivors of fifty mutants. The cases added since then for these
+survivors are the flush bound, the zero seeds on every lane, the update swept
+around its row's fill, the updates racing a flush's eviction reads, the flush
+during a replay and the refused promote across a core reset. Run against the
+extended testbench, five of the eight are caught and three survive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Surviving mutant
+     - Reason
+   * - Reserved window in every second window instead of every fourth
+       (``window_q`` stuck at one in two)
+     - The flush still finishes within its bound, and the eviction credits
+       limit the reads that the extra windows could take, so the stream loses
+       little. The effect is not detected.
+   * - Reset of the refused-promote flag in W
+     - Not detected, even with a refused promote across a core reset
+   * - Marking of an entry opened in the cycle in which the drain ends
+     - Held to be unreachable at ``LANES`` = 8. It needs an unmarked stream
+       lookup in L1 in that cycle. The drain would then have ended a cycle
+       earlier unless a marked stream lookup had been granted in the cycle
+       before the unmarked one, and stream lookups are granted at most once a
+       window.
 
 A rate figure is 100 x rows accepted x ``(16/LANES)`` / cycles over a
 2,048-cycle steady-state window. The sign-off goals are
