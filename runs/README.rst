@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow or of synthesis that decided something. Timing
+is setup at the slow corner (SS, 0.63 V, 100 C) in mode ``func`` with 5%
+derates, 10% on the SRAM macros and 35 ps of uncertainty. Before the clock
+tree, clocks are ideal, so no hold figure exists yet. Overflow and DRC counts
+come from routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - T1 trial synthesis
+     - 177b5b1
+     - synthesis, LANES = 4
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - 7,400 (without macros)
+     - 62,639
+   * - T2 synthesis after the miss-control rewrite
+     - fd1ea63
+     - synthesis, LANES = 8 and 4
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - 6,270 at LANES = 4
+     - 64,125 (LANES = 8), 48,629 (LANES = 4)
+   * - P1 placement
+     - cb95f19
+     - placement, repair, legalization, LANES = 4
+     - -4.4
+     - -26.9
+     - none
+     - none
+     - none
+     - 7,193 (20,482 with macros)
+     - 49,946 placed, 3,647 taps
+
+Cell counts include the seven macros at synthesis and exclude taps after
+placement.
+
+Records
+-------
+
+* `Trial synthesis and the lane count <trial_synthesis.rst>`_ (T1, T2)
+* `First placement at full size <placement.rst>`_ (P1)
