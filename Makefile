@@ -4,7 +4,7 @@ CONFIG := signoff/emb_slice.toml
 SIGNOFF := signoff run $(CONFIG)
 export TMPDIR := /tmp
 
-.PHONY: all test model vectors pytest function early early-placed check-floorplan check-placed clean
+.PHONY: all test model vectors pytest function early check-floorplan clean
 
 all: place
 
@@ -24,18 +24,11 @@ model:
 function:
 	$(SIGNOFF) -j 5 --only lock,design,bench,mutants --out build/signoff/function
 
-# constraints and taps, and the floorplan and scan targets, on the globally placed and stitched design
-early: build/flow/3_2_stitch.odb
-	$(SIGNOFF) -j $(THREADS) --early build/flow/3_2_stitch.odb --out build/signoff/early
+# constraints and taps, and the floorplan and scan targets, on the placed and legalized design
+early: build/flow/3_place.odb
+	$(SIGNOFF) -j $(THREADS) --early build/flow/3_place.odb --out build/signoff/early
 
-check-floorplan: build/flow/3_2_stitch.odb
-	CHECK_DB=build/flow/3_2_stitch.odb openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
-
-# the same on the legalized and repaired design
-early-placed: build/flow/3_place.odb
-	$(SIGNOFF) -j $(THREADS) --early build/flow/3_place.odb --out build/signoff/early_placed
-
-check-placed: build/flow/3_place.odb
+check-floorplan: build/flow/3_place.odb
 	openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
 # the landing test

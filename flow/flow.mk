@@ -81,3 +81,63 @@ $(FLOW_BUILD)/3_report.hash: $(FLOW_BUILD)/3_place.odb flow/report.tcl flow/pict
 	$(call flow_stamp)
 $(FLOW_BUILD)/reports/place_summary.txt: $(FLOW_BUILD)/3_report.hash
 	$(call flow_run,$(OPENROAD),flow/report.tcl,$(FLOW_BUILD)/3_report.log)
+
+FLOW_LATE := flow/load_corners.tcl $(FLOW_SETTINGS)/cts.tcl $(FLOW_SETTINGS)/route.tcl
+FLOW_KIT := $(FLOW_HOME)/platforms/asap7
+FLOW_KLAYOUT_TECH := $(FLOW_KIT)/KLayout/asap7.lyt
+FLOW_GDS := $(FLOW_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_KIT)/gds/asap7sc7p5t_28_R_220121a.gds
+FLOW_LEFS := $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef $(FLOW_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_KIT)/lef/fakeram7_256x256.lef $(FLOW_KIT)/lef/fakeram7_64x256.lef \
+  $(FLOW_KIT)/lef/fakeregfile_128x64.lef
+
+.PHONY: cts grt route final gds insertion_delay
+
+cts: $(FLOW_BUILD)/4_cts.odb
+grt: $(FLOW_BUILD)/5_1_grt.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+final: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
+insertion_delay: $(FLOW_BUILD)/reports/insertion_delay.txt
+
+$(FLOW_BUILD)/4_cts.hash: $(FLOW_BUILD)/3_place.odb flow/cts.tcl $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SETTINGS)/synth.tcl $(FLOW_SETTINGS)/place.tcl $(FLOW_SDC) flow_force
+	$(call flow_stamp)
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.hash
+	$(call flow_run,$(OPENROAD),flow/cts.tcl,$(FLOW_BUILD)/4_cts.log)
+
+$(FLOW_BUILD)/5_1_grt.hash: $(FLOW_BUILD)/4_cts.odb flow/grt.tcl $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SETTINGS)/synth.tcl $(FLOW_SETTINGS)/place.tcl $(FLOW_SDC) flow_force
+	$(call flow_stamp)
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.hash
+	$(call flow_run,$(OPENROAD),flow/grt.tcl,$(FLOW_BUILD)/5_1_grt.log)
+
+$(FLOW_BUILD)/5_2_route.hash: $(FLOW_BUILD)/5_1_grt.odb flow/drt.tcl $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SETTINGS)/synth.tcl $(FLOW_SETTINGS)/place.tcl $(FLOW_SDC) flow_force
+	$(call flow_stamp)
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.hash
+	$(call flow_run,$(OPENROAD),flow/drt.tcl,$(FLOW_BUILD)/5_2_route.log)
+
+$(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_2_route.odb flow/final.tcl flow/picture.tcl $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SETTINGS)/synth.tcl $(FLOW_SETTINGS)/place.tcl $(FLOW_SDC) flow_force
+	$(call flow_stamp)
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.hash
+	$(call flow_run,$(OPENROAD),flow/final.tcl,$(FLOW_BUILD)/6_final.log)
+
+# the lyt's LEF paths count from the DEF's folder; the SRAMs ship no GDS and stay empty cells
+$(FLOW_BUILD)/6_gds.hash: $(FLOW_BUILD)/6_final.odb $(FLOW_KLAYOUT_TECH) $(FLOW_GDS) $(FLOW_LEFS) flow/gds_picture.py flow_force
+	$(call flow_stamp)
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_gds.hash
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_KLAYOUT_TECH) --output $(FLOW_BUILD)/klayout.lyt \
+	  --reference-dir $(FLOW_BUILD) --lef-files $(FLOW_LEFS)
+	$(call flow_run,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=emb_slice -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_files="$(FLOW_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
+	  -r,$(FLOW_HOME)/util/def2stream.py,$(FLOW_BUILD)/6_gds.log)
+	$(call flow_run,klayout -zz -rd gds=$@ -rd layers=$(FLOW_KLAYOUT_TECH:.lyt=.lyp) -rd picture=$(FLOW_BUILD)/reports/final_routed.png \
+	  -r,flow/gds_picture.py,$(FLOW_BUILD)/6_picture.log)
+
+$(FLOW_BUILD)/insertion_delay.hash: $(FLOW_BUILD)/6_final.odb scripts/insertion_delay.tcl $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SDC) flow_force
+	$(call flow_stamp)
+$(FLOW_BUILD)/reports/insertion_delay.txt: $(FLOW_BUILD)/insertion_delay.hash
+	@rm -f $@.new
+	@for corner in SS TT FF; do \
+	  FLOW_BUILD=$(FLOW_BUILD) CORNER=$$corner $(OPENROAD) scripts/insertion_delay.tcl > $(FLOW_BUILD)/insertion_delay_$$corner.log 2>&1; \
+	  status=$$?; grep "^insertion delay" $(FLOW_BUILD)/insertion_delay_$$corner.log | tee -a $@.new; \
+	  if [ $$status -ne 0 ]; then echo "insertion delay: check failed at $$corner (exit $$status)"; exit 1; fi; \
+	done
+	@mv $@.new $@

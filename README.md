@@ -92,7 +92,7 @@ installed `signoff` command; only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test: model tests, sign-off lock, design, bench and mutants, the flow through global placement and scan stitching, the early sign-off run and the floorplan and scan check |
+| `make test` | the landing test: model tests, sign-off lock, design, bench and mutants, the flow through scan stitching and legalized placement, the early sign-off run and the floorplan and scan check |
 | `make place` | the flow through legalized placement with reports in build/flow/reports |
 | `make model` | the Murphi models, outside CI (about two minutes) |
 | `make vectors` | regenerates tests/cases from the reference model |
