@@ -1122,11 +1122,14 @@ selected with ``+test=`` and has a watchdog.
        request, prints ``FIGURE sustained_rate_pct``. It is the power workload.
    * - ``replay``
      - Joins with the fills away, the miss table full, the miss buffer full,
-       five rows of one set with back-to-back fills. An update of a row with
-       parked gradients is swept over offsets from before to after the fill of
-       its row, covering every offset of 0 to 4 cycles after the fill is
-       accepted (the case of ``pipeline_promote_race``). A twin row that
-       differs in bit 18 is updated alongside.
+       five rows of one set with back-to-back fills. The miss buffer is filled
+       three times by one, two and three rows in turn, and then joins follow
+       under a scrambled free list, so that every list link is shown by the
+       row sums. An update of a row with parked gradients is swept one cycle
+       at a time over offsets of up to 3W + 6 cycles (W = ``16/LANES``) before
+       and after the fill of its row is accepted (the case of
+       ``pipeline_promote_race``). A twin row that differs in bit 18 is
+       updated alongside.
    * - ``evict``
      - Evictions and requantization at the range ends, an update to the
        victim 0 to 12 cycles after its fill with ``wb_ready`` low, random
@@ -1170,12 +1173,15 @@ selected with ``+test=`` and has a watchdog.
      - Random traffic on every link with four flushes, each started right
        after a framing error
 
-The sign-off command's mutant check passed its bars on its first run, with
-eight survivors of fifty mutants. The cases added since then for these
-survivors are the flush bound, the zero seeds on every lane, the update swept
+The sign-off command's mutant check passed its bars on its first run at
+``LANES`` = 8, with eight survivors of fifty mutants, and again at ``LANES`` =
+4 with five survivors of its own draw. Directed cases were added for each
+survivor: the flush bound, the zero seeds on every lane, the update swept
 around its row's fill, the updates racing a flush's eviction reads, the flush
-during a replay and the refused promote across a core reset. Run against the
-extended testbench, five of the eight are caught and three survive.
+during a replay, the refused promote across a core reset, a full miss table
+right after marked entries close, and the list links under a scrambled free
+list. In runs of the mutated RTL with the extended testbench the following
+are still not caught.
 
 .. list-table::
    :header-rows: 1
@@ -1184,18 +1190,29 @@ extended testbench, five of the eight are caught and three survive.
    * - Surviving mutant
      - Reason
    * - Reserved window in every second window instead of every fourth
-       (``window_q`` stuck at one in two)
+       (``window_q`` stuck at one in two), drawn at ``LANES`` = 8
      - The flush still finishes within its bound, and the eviction credits
        limit the reads that the extra windows could take, so the stream loses
        little. The effect is not detected.
+   * - Compare of the stream row with a promote's row in L1, drawn at
+       ``LANES`` = 4
+     - At ``LANES`` = 4 promotes and stream updates are granted only in the
+       first cycle of a 4-cycle window, so a promote has left L1 before the
+       next stream grant and the stall never applies. At ``LANES`` = 8 the
+       sweep of the ``replay`` run catches it.
    * - Reset of the refused-promote flag in W
-     - Not detected, even with a refused promote across a core reset
+     - Held to be unreachable. A refusal in L1 needs a way of the set to be
+       installed between the fill's eligibility sample and its L1, and only
+       the head of ``fill_in`` asks for a promote, once its previous promote
+       has been installed. No refusal in L1 occurred in any run at either
+       width.
    * - Marking of an entry opened in the cycle in which the drain ends
-     - Held to be unreachable at ``LANES`` = 8. It needs an unmarked stream
-       lookup in L1 in that cycle. The drain would then have ended a cycle
-       earlier unless a marked stream lookup had been granted in the cycle
-       before the unmarked one, and stream lookups are granted at most once a
-       window.
+     - Held to be unreachable. It needs an unmarked stream lookup in L1 in
+       that cycle. The drain would then have ended a cycle earlier unless a
+       marked stream lookup had been granted in the cycle before the unmarked
+       one, and stream lookups are granted at most once a window.
+
+No proof backs the two arguments of unreachability.
 
 A rate figure is 100 x rows accepted x ``(16/LANES)`` / cycles over a
 2,048-cycle steady-state window. The sign-off goals are
