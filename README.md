@@ -59,10 +59,12 @@ Open:
 - The project's own checks for SLVT share, insertion delay, idle power and a
   four-state reset simulation, and the scan shift simulation of the final
   netlist, are not written yet.
-- Five mutants survive the sign-off draw at LANES = 4. Two of them (the reset
-  of the refused-promote flag and the marking of an entry allocated in the
-  marking cycle) are argued to be unreachable, which no proof backs; the
-  others get directed cases next.
+- Mutants of the sign-off draw at LANES = 4 that survive the extended bench:
+  the stream-against-promote compare, which cannot act at LANES = 4 because a
+  promote leaves L1 before the next stream grant (the bench catches it at
+  LANES = 8), the reset of the refused-promote flag and the marking of an
+  entry allocated in the marking cycle. The last two are argued to be
+  unreachable, which no proof backs.
 - The lane groups are larger than the plan's estimate (about 11,000 cells each
   at LANES = 4), and the miss control is 13,852 cells against the plan's 3,500.
 
