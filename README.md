@@ -34,7 +34,7 @@ the stage that gives the figure.
 | Placed standard cells | about 50,000 | 49,946 at LANES = 4 | P1 |
 | Scan | 16 balanced chains | 16 chains of 514 to 515 flip-flops | P1, floorplan check |
 | Bench coverage | 90% lines and branches | passed | sign-off run of cb95f19 |
-| Mutants | 26 of 30, 14 of 20 | passed, with 5 survivors | sign-off run of cb95f19 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 caught | sign-off run of the current commit's bench on the RTL of cb95f19 |
 
 ## What is closed and what is open
 
