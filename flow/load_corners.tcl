@@ -1,0 +1,59 @@
+source flow/config.tcl
+foreach stage {cts route} {
+  source flow/settings/$stage.tcl
+}
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $threads
+
+# the kit holds a second release of the fast RVT simple cells, whose arcs differ from the slow
+# set, so each group is read once, in its older release
+define_corners {*}[dict keys $corners]
+dict for {corner kit_corner} $corners {
+  set groups {}
+  foreach lib [concat [lsort [kit_files lib $kit_corner]] $macro_libs] {
+    set group [regsub {_nldm_.*} [file tail $lib] ""]
+    if {$group in $groups} continue
+    lappend groups $group
+    read_liberty -corner $corner $lib
+  }
+}
+
+# the platform's clock wire is 51 ohm/um, so the tree is estimated on M5 instead
+proc read_timing {} {
+  global place platform_dir synth cts
+  read_sdc $place(sdc)
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $cts(wire_layer)
+  set_dont_use $synth(dont_use)
+}
+
+proc report_stage {stage} {
+  global reports
+  set summary $reports/${stage}_summary.txt
+  tee -file $summary -quiet {report_worst_slack -max -digits 1}
+  tee -file $summary -append -quiet {report_tns -max -digits 1}
+  foreach corner {slow fast} {
+    set line [format "hold %s: " $corner]
+    set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -sort_by_slack]
+    append line [format "worst %.1f" [get_property [lindex $paths 0] slack]]
+    set fails 0
+    set total 0.0
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -slack_max 0] {
+      incr fails
+      set total [expr {$total + [get_property $path slack]}]
+    }
+    puts $line
+    exec echo [format "%s, tns %.1f, %d endpoints" $line $total $fails] >> $summary
+  }
+  tee -file $summary -append -quiet {report_design_area}
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup.txt
+  report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/${stage}_hold.txt
+  foreach corner {slow fast} {
+    report_clock_latency -scenes $corner -digits 1 > $reports/${stage}_latency_$corner.txt
+    report_clock_skew -setup -scenes $corner -digits 1 > $reports/${stage}_skew_$corner.txt
+  }
+}

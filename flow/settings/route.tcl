@@ -1,0 +1,10 @@
+set route(signal_layers) M2-M7
+set route(clock_layers) M5-M7
+set route(adjustment) 0.25
+set route(congestion_iterations) 50
+set route(end_iteration) 64
+set route(fill) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set route(extraction_rules) $platform_dir/rcx_patterns.rules
+set route(insertion_limit) 350
+set route(clock_wire) 50
+set route(setup_share) 10
