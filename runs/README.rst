@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow or of synthesis that decided something. Timing
 is setup at the slow corner (SS, 0.63 V, 100 C) in mode ``func`` with 5%
 derates, 10% on the SRAM macros and 35 ps of uncertainty. Before the clock
-tree, clocks are ideal, so no hold figure exists yet. Overflow and DRC counts
-come from routing, which no run has reached yet.
+tree, clocks are ideal, so no hold figure exists yet. Overflow comes from global routing
+and the DRC count from detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +50,16 @@ come from routing, which no run has reached yet.
      - none
      - 7,193 (20,482 with macros)
      - 49,946 placed, 3,647 taps
+   * - C1 clock tree and global route
+     - cb95f19 (flow 8c3e08c)
+     - clock tree, repair at SS and FF, global route
+     - -27.3 after the tree, -64.6 after global route
+     - -268.5, -3,227.3
+     - met at SS and FF (+9.8 and +6.9 ps, global-route parasitics)
+     - 0
+     - detailed route not finished
+     - 8,470 (21,760 with macros)
+     - 61,925 placed instances with taps and macros
 
 Cell counts include the seven macros at synthesis and exclude taps after
 placement.
@@ -59,3 +69,4 @@ Records
 
 * `Trial synthesis and the lane count <trial_synthesis.rst>`_ (T1, T2)
 * `First placement at full size <placement.rst>`_ (P1)
+* `First clock tree and global route <clock_tree.rst>`_ (C1)

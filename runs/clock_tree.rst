@@ -1,0 +1,57 @@
+First clock tree and global route
+=================================
+
+Run C1 continued from the placed database of P1 with the clock-tree, repair
+and global-route stages (``make cts grt``, 8 threads). Setup is at SS in
+``func`` with propagated clocks, hold at SS and FF, and parasitics are
+estimated from placement after the tree and from the global routes after
+global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the tree
+     - After global route
+   * - WNS, TNS at SS (ps)
+     - -27.3, -268.5
+     - -64.6, -3,227.3
+   * - Hold at SS, worst (ps)
+     - +14.8
+     - +9.8
+   * - Hold at FF, worst (ps)
+     - +5.8
+     - +6.9
+   * - Core clock latency at SS, shortest to longest (ps)
+     - 248 to 400
+     - 272 to 525
+   * - Utilization
+     - 60%
+     - 60%
+
+Global routing ended with no overflow on any layer, 565,651 um of wire and
+531,192 vias. M2 is the busiest layer at 41% of its resource, M7 carries
+almost nothing.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              605209        248541           41.07%             0 /  0 /  0
+   M3              816832        271906           33.29%             0 /  0 /  0
+   M4              627851        182428           29.06%             0 /  0 /  0
+   M5              744382         39525            5.31%             0 /  0 /  0
+   M6              599848         46560            7.76%             0 /  0 /  0
+   M7              641655           688            0.11%             0 /  0 /  0
+
+The core clock's insertion delay reaches 525 ps at SS after global route,
+against the specification's cap of 350 ps. The longest branches end at the
+miss-table entry registers behind their clock gates, whose skew to the gates
+is 322 ps in setup terms. The tree builder balances gated against free
+branches only coarsely, so the plan's tree (gates at the first level below
+the root, an H-tree of LVT buffers on M5 to M7) has to be built by the flow
+instead of left to the builder. Until then, both the insertion-delay target
+and the setup slack after the tree are missed.
+
+Detailed routing started from this database and had not finished its first
+iteration when this record was written, so no DRC count, antenna count or GDS
+exists yet.
