@@ -11,23 +11,24 @@ standard cells, using the project's own Yosys and OpenROAD Tcl flow.
 
 ![Placed layout](runs/place_layout.png)
 
-The design is not signed off. It has been synthesized and placed at full
-size; the clock tree, routing, GDS and a whole sign-off run are still to come.
+The design is not signed off. It has been synthesized, placed, given a clock
+tree and globally routed at full size; detailed routing, GDS and a whole
+sign-off run are still to come.
 
 ## Targets and results
 
-Figures come from commit cb95f19 (the RTL and flow of the current commit are
-the same), from the runs named. "Not measured" means that no run has reached
+Figures come from the RTL of commit cb95f19, which the current commit keeps
+unchanged, from the runs named in runs/README.rst. "Not measured" means that no run has reached
 the stage that gives the figure.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at 850 MHz, SS, with OCV | slack >= 0 | -4.4 ps WNS, -26.9 ps TNS at placement, ideal clocks | P1 (runs/placement.rst) |
-| Hold at SS and FF | slack >= 0 | not measured | |
+| Setup at 850 MHz, SS, with OCV | slack >= 0 | -4.4 ps WNS at placement with ideal clocks (P1); -64.6 ps WNS, -3,227 ps TNS after clock tree and global route (C1) | runs/placement.rst, runs/clock_tree.rst |
+| Hold at SS and FF | slack >= 0 | +9.8 ps at SS, +6.9 ps at FF with global-route parasitics, not signed off | C1 |
 | Hit throughput | 100% of one row per 16/LANES cycles | 100.0% | bench `hits`, sign-off run of cb95f19 |
 | Sustained workload (90% hits, fills after 200 cycles) | >= 80% | 91.4% | bench `workload`, same run |
 | SLVT share of cells | <= 35% | 0% at placement (cell report) | P1 |
-| Core clock insertion delay | <= 350 ps | not measured | |
+| Core clock insertion delay | <= 350 ps | 525 ps at SS after global route (flow's latency report); missed | C1 |
 | Idle standard-cell power against full load | <= 15% | not measured | |
 | Static IR drop per rail | <= 3% | not measured | |
 | Utilization at the floorplan, 4:3 outline | 54% | 53.95%, core 219.780 x 164.970 um | P1 |
@@ -51,8 +52,12 @@ Open:
 
 - Setup misses by 4.4 ps at placement, on the forwarding select of lane group
   A into the lane's first adder stage.
-- Clock tree, hold repair, routing, antenna repair, fill, GDS and the hand-off
-  views (LEF, Liberty, netlist, SPEF, SDC) are not built.
+- The clock tree built by the tool's own builder reaches 525 ps of insertion
+  delay, over the 350 ps cap, with 322 ps of skew between gated branches, and
+  setup falls to -64.6 ps after global route. The plan's tree (gates at the
+  first level, an LVT H-tree on M5 to M7) is not built yet.
+- Detailed routing, antenna repair, fill, GDS and the hand-off views (LEF,
+  Liberty, netlist, SPEF, SDC) have scripts but no finished run.
 - No whole `signoff run` has been made, so gate-level simulation, equivalence,
   crossings, structure, slack with parasitics, power, IR drop, DRC and LVS are
   unjudged.
