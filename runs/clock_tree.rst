@@ -52,6 +52,12 @@ the root, an H-tree of LVT buffers on M5 to M7) has to be built by the flow
 instead of left to the builder. Until then, both the insertion-delay target
 and the setup slack after the tree are missed.
 
-Detailed routing started from this database and had not finished its first
-iteration when this record was written, so no DRC count, antenna count or GDS
-exists yet.
+Detailed routing started from this database. Its first pass took 29 minutes
+on 8 threads (20.6 GB) and left 19,669 violations, and the run was still in
+its second pass when this record was written, so no final DRC count, antenna
+count or GDS exists yet.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 19669.
+   [INFO DRT-0267] cpu time = 03:43:43, elapsed time = 00:29:01, memory = 20642.52 (MB), peak = 22257.84 (MB)
