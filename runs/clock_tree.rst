@@ -52,10 +52,26 @@ the root, an H-tree of LVT buffers on M5 to M7) has to be built by the flow
 instead of left to the builder. Until then, both the insertion-delay target
 and the setup slack after the tree are missed.
 
+The tree builder left the clock gates at the leaves of the root tree, not at
+the first level below it, and balanced latency with chains of up to nine
+BUFx12f delay buffers, whose unequal lengths on two gates' branches give
+117 ps of skew on the worst lane path. The SRAM clock pins, hung on buffers
+fed from the nets above the nearest register leaves, are still clocked about
+55 ps after the gated write flip-flops at FF, which with the SRAMs' 50 ps of
+hold accounts for most of the 10,238 hold buffers after the tree and 1,716
+after global route. Leaf clock nets were routed on M2 to M4 although M5 to M7
+were asked for, and one 73 um leaf wire reached 465 ps of slew until
+``repair_clock_nets -max_wire_length 50`` split it, which raised the latest
+arrival at SS to 525 ps.
+
 Detailed routing started from this database. Its first pass took 29 minutes
-on 8 threads (20.6 GB) and left 19,669 violations, and the run was still in
-its second pass when this record was written, so no final DRC count, antenna
-count or GDS exists yet.
+on 8 threads (20.6 GB) and left 19,669 violations, 11,416 of them on M2
+(end-of-line keep-out 6,189, recheck 3,038, shorts 2,035, end-of-line 1,156).
+After 9 minutes of the second pass the count had not moved, and the run was
+stopped as not converging. No routed database, antenna count or GDS exists.
+M5 to M7 carry under 8% of their resource, so the next run raises the
+global-route adjustment on M2 and M3 to move wires up, and builds the
+planned tree with its own trunk instead of the builder's balancing.
 
 .. code-block:: text
 
