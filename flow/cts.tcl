@@ -20,10 +20,28 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_pins] sram clock pins taken off the tree"
 
+# long tree wires get the tree's own buffers, since the resizer's wire repair put BUFx2 and BUFx4f cells
+# into the tree and added about 150 ps of insertion delay
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
+  -distance_between_buffers $cts(buffer_distance) \
   -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
-  -sink_clustering_max_diameter $cts(cluster_diameter) -repair_clock_nets
+  -sink_clustering_max_diameter $cts(cluster_diameter)
 report_cts -out_file $reports/cts_tree.txt
+
+# the builder puts each root buffer at the centre of its sinks, so the port's weak driver charged the
+# whole root wire; the root buffer moves to the pin and drives that wire itself
+foreach port {clk hclk} {
+  set bterm [$block findBTerm $port]
+  set pin_box [$bterm getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set root [$iterm getInst]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$root getMaster] getWidth])}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$root getMaster] getHeight])}]
+    $root setLocation $x $y
+    puts "cts: root buffer [$root getName] of $port moved to [expr {$x / $um}] [expr {$y / $um}]"
+  }
+}
 
 # leaf nets of a clock net: through buffers only, to nets that reach registers and no buffer
 proc leaf_nets {net} {
@@ -50,13 +68,27 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+# net that feeds the buffer driving a net, or NULL at a port or a clock gate
+proc upstream_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return NULL
+    }
+    return [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
 proc center {box} {
   global um
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $um}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $um}]]
 }
 
 # each sram gets a clock buffer of its own beside its clock pins, fed from the net that feeds the
-# nearest leaf buffer of its clock, so that it sits at the flops' depth of the tree
+# nearest leaf buffer of its clock (or a net further up, by setting), so that it sits at about the
+# flops' depth of the tree
 set db [ord::get_db]
 set sram_buffer [$db findMaster $cts(sram_buffer)]
 set srams [dict create]
@@ -83,6 +115,11 @@ dict for {sram entries} $srams {
     error "cts: no leaf net of $name for [$sram getName]"
   }
   set parent [[[$best getInst] findITerm A] getNet]
+  for {set level 1} {$level < $cts(sram_levels)} {incr level} {
+    set above [upstream_net $parent]
+    if {$above eq "NULL"} break
+    set parent $above
+  }
   set label [string map {/ _ . _} [$sram getName]]
   set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$label]
   set net [odb::dbNet_create $block clknet_sram_$label]
@@ -106,6 +143,7 @@ read_timing
 estimate_parasitics -placement
 report_stage cts_before_repair
 
+protect_clock_nets
 repair_timing -setup -setup_margin $cts(setup_margin) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement

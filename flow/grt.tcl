@@ -3,12 +3,11 @@ read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_timing
 
-# the router takes leaf clock nets on the signal layers, where a long leaf wire reached 465 ps of slew
-repair_clock_nets -max_wire_length $route(clock_wire)
-detailed_placement
-
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
-set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
+# M2 and M3 carry the pin access, so wires are pushed up to keep detailed routing converging there
+foreach {layer adjustment} $route(adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_iterations $route(congestion_iterations) \
   -congestion_report_file $reports/grt_congestion.rpt -verbose
@@ -16,6 +15,7 @@ global_route -congestion_iterations $route(congestion_iterations) \
 # slew and hold with global-route parasitics, setup on the worst tenth of its endpoints only
 estimate_parasitics -global_routing
 report_stage grt_before_repair
+protect_clock_nets
 repair_design
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns $route(setup_share) -skip_last_gasp
 repair_timing -hold -hold_margin $cts(hold_margin)

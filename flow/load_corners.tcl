@@ -57,3 +57,16 @@ proc report_stage {stage} {
     report_clock_skew -setup -scenes $corner -digits 1 > $reports/${stage}_skew_$corner.txt
   }
 }
+
+# the tree is the builder's alone: repair must not buffer or resize its nets, the port nets included
+proc protect_clock_nets {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getName] in {clk hclk}} {
+      $net setDoNotTouch 1
+      incr count
+    }
+  }
+  puts "clock nets kept from repair: $count"
+}

@@ -5,9 +5,11 @@ set cts(root_buffer) BUFx12f_ASAP7_75t_L
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(wire_layer) M5
 set cts(cluster_size) 20
-set cts(cluster_diameter) 40
+set cts(cluster_diameter) 25
+set cts(buffer_distance) 80
 set cts(macros) {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64}
 set cts(setup_margin) 0
 set cts(hold_margin) 10
 set cts(sram_buffer) BUFx8_ASAP7_75t_L
 set cts(sram_buffer_offset) 3.0
+set cts(sram_levels) 1
