@@ -4,11 +4,14 @@ CONFIG := signoff/emb_slice.toml
 SIGNOFF := signoff run $(CONFIG)
 export TMPDIR := /tmp
 
-.PHONY: all test model vectors pytest function early check-floorplan clean
+.PHONY: all test model vectors pytest function early check-floorplan signoff clean
 
 all: place
 
 include flow/flow.mk
+include flow/views.mk
+include scripts/gatesim.mk
+include scripts/checks.mk
 
 # reference model and protocol models
 pytest:
@@ -30,6 +33,12 @@ early: build/flow/3_place.odb
 
 check-floorplan: build/flow/3_place.odb
 	openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
+
+# every stage to GDS and the hand-off views, the whole sign-off run, then the project's own checks;
+# both halves always run, and either one failing fails the target
+signoff: gds views
+	@status=0; $(SIGNOFF) -j $(THREADS) --out build/signoff/emb_slice || status=1; \
+	  $(MAKE) -k own-checks || status=1; exit $$status
 
 # the landing test
 test: pytest function early check-floorplan
