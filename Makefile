@@ -25,7 +25,7 @@ model:
 
 # sign-off checks that need only the sources
 function:
-	$(SIGNOFF) -j 5 --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) -j 5 --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # constraints and taps, and the floorplan and scan targets, on the placed and legalized design
 early: build/flow/3_place.odb
