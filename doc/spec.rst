@@ -621,10 +621,12 @@ Clock gates are explicit ``clock_gate`` instances, one per register group with
 one enable: lane-group stages, row registers, miss-table entries, link slices,
 counters, control registers and RAM clocks. The wrapper holds one
 ICGx1_ASAP7_75t_L with ``scan_en`` on its test enable, and a caller ORs its
-force term into the enable. The gates sit at the first level below the root of
-the tree, so that an idle slice clocks only a small part of it. The tag RAM
-clocks, L1, W and W2 share one gated branch, so that little of the set-state
-loop's clock path is unshared.
+force term into the enable. A gate's enable must settle before the clock
+reaches the gate, which is one subtree earlier than its registers, so an
+enable is formed from registered conditions that cover every action of the
+group (the miss-table entries open on the L1 kind and the entry's own state,
+not on the tag match). The tag RAM clocks, L1, W and W2 share one gated
+branch, so that little of the set-state loop's clock path is unshared.
 
 Clock crossing
 ~~~~~~~~~~~~~~
@@ -837,12 +839,23 @@ on each rail.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the middle of the north edge and drives an H-tree of LVT
-buffers with its wiring on M5 to M7, with the clock gates at the first level
-below the root. ``hclk`` enters on the west edge and clocks only the AHB slave,
-the fabric side of the bridge and the synchronizers on that side. The tree's
-insertion delay must stay within 350 ps to match the DMA engine and the
+``clk`` enters at the middle of the north edge. ``hclk`` enters on the west
+edge and clocks only the AHB slave, the fabric side of the bridge and the
+synchronizers on that side. Both trees are built by the flow's clock-tree
+builder from LVT buffers (BUFx4, BUFx8 and BUFx12f), with leaf clusters of 20
+sinks within 25 um and a buffer at least every 80 um. The root buffer of each
+tree is placed at its pin. Trunk nets are routed on M5 to M7, and leaf nets on
+the signal layers. The builder places each clock gate beside its registers
+and hangs it on a leaf of the root tree, and it pads the shorter branches
+with delay buffers to the deepest gated branch. The SRAM clock pins are kept
+off the builder's tree and get a buffer of their own, fed from the net above
+the nearest register leaf. Clock nets are kept from every timing repair. The
+tree's insertion delay must stay within 350 ps to match the DMA engine and the
 neighbouring slices.
+
+The plan's tree, with the gates at the first level below the root, is not
+built. The runs record the trials of an own trunk and of rebalancing, and the
+latency that each gave.
 
 Budgets and margins
 -------------------
