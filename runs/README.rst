@@ -61,6 +61,17 @@ and the DRC count from detailed routing.
      - 8,470 (21,760 with macros)
      - 61,925 placed instances with taps and macros
 
+   * - C2 clock tree and global route
+     - ee8717f (flow 606e5aa)
+     - clock tree, repair at SS and FF, global route, detailed route started
+     - -32.9 after the tree, -50.3 after global route
+     - -368.6, -1,658.8
+     - met at SS and FF (+13.9 and +1.8 ps, global-route parasitics)
+     - 0
+     - 14,843 after the first detailed-route pass
+     - 21,567 with macros
+     - see route.rst
+
 Cell counts include the seven macros at synthesis and exclude taps after
 placement.
 
@@ -70,3 +81,5 @@ Records
 * `Trial synthesis and the lane count <trial_synthesis.rst>`_ (T1, T2)
 * `First placement at full size <placement.rst>`_ (P1)
 * `First clock tree and global route <clock_tree.rst>`_ (C1)
+* `Clock-tree trials <clock_tree_trials.rst>`_ (builder settings, own trunk, rebalancing, gates at the root)
+* `Clock tree, global route and detailed route <route.rst>`_ (C2)

@@ -1,0 +1,76 @@
+Clock tree, global route and detailed route
+===========================================
+
+Run C2 took the RTL of ee8717f (miss-entry gate enables from registered
+conditions) through the flow of 606e5aa: clock tree with the clock nets kept
+from repair and the root buffers at their pins, repair at SS and FF, global
+route with M2 and M3 adjusted to 0.5 and 0.4, and detailed route (8 threads).
+Timing is setup at SS in ``func`` with propagated clocks and hold at SS and
+FF, with placement parasitics after the tree and global-route parasitics
+after global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C1, global route
+     - C2, after the tree
+     - C2, global route
+   * - WNS, TNS at SS (ps)
+     - -64.6, -3,227.3
+     - -32.9, -368.6
+     - -50.3, -1,658.8
+   * - Hold at SS and FF, worst (ps)
+     - +9.8, +6.9
+     - +11.5, +7.5
+     - +13.9, +1.8
+   * - Core clock latency at SS, shortest to longest (ps)
+     - 272 to 525
+     - 229 to 367
+     - 239 to 388
+   * - Core clock latency at FF (ps)
+     - not read
+     - 141 to 219
+     - 151 to 240
+   * - Hold buffers
+     - 10,238 and 1,716
+     - 9,653
+     - 509 more
+   * - Utilization
+     - 60%
+     - 59%
+     - 60%
+
+Global routing ended with no overflow and 546,494 um of wire. The adjustment
+moved about 76,000 um of demand off M2 onto M4 to M6.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              400566        172080           42.96%             0 /  0 /  0
+   M3              624646        224003           35.86%             0 /  0 /  0
+   M4              633100        225401           35.60%             0 /  0 /  0
+   M5              846959         73523            8.68%             0 /  0 /  0
+   M6              682492         71675           10.50%             0 /  0 /  0
+   M7              737685          1968            0.27%             0 /  0 /  0
+
+The worst setup paths after global route are skew, not logic. The lane's
+stage registers (behind ``stage_gate``) are clocked about 90 ps before the
+forwarding registers that launch into them (behind ``add_gate``), because the
+builder balanced the two gated branches with different delay-buffer chains:
+
+.. code-block:: text
+
+     1    2.5   33.8   29.3  315.2 ^ rows/group_a/add_gate.gate_cell/GCLK (ICGx1_ASAP7_75t_L)
+                15.9    1.9  363.9 ^ rows/group_a/add_near$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     ...
+     1    2.2   30.7   25.4 1380.9 ^ rows/group_a/stage_gate.gate_cell/GCLK (ICGx1_ASAP7_75t_L)
+                17.9    0.7 1453.3 ^ rows/group_a/lanes[1].unit/stage_small[25]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                             -50.3   slack (VIOLATED)
+
+The next group is the AHB address decode into the bridge's ``addr_hold_gate``
+(-40.6 ps): the input budget of 1.0 ns is taken from the registers' mean
+clock arrival, 136 ps, while the gate itself is clocked at 46 ps, so the
+decode has 90 ps less than a register would. The hold buffers come mostly
+from the same skew between gated branches and from the SRAMs' 50 ps input
+hold.

@@ -12,64 +12,80 @@ standard cells, using the project's own Yosys and OpenROAD Tcl flow.
 ![Placed layout](runs/place_layout.png)
 
 The design is not signed off. It has been synthesized, placed, given a clock
-tree and globally routed at full size; detailed routing, GDS and a whole
-sign-off run are still to come.
+tree and globally routed at full size, and detailed routing is running; the
+GDS, the hand-off views and a whole sign-off run are still to come.
 
 ## Targets and results
 
-Figures come from the RTL of commit cb95f19, which the current commit keeps
-unchanged, from the runs named in runs/README.rst. "Not measured" means that no run has reached
-the stage that gives the figure.
+Figures come from the RTL of commit ee8717f and the flow of commit 606e5aa
+(runs P1 to C2 in runs/README.rst), unless the row says otherwise. "Not
+measured" means that no run has reached the stage that gives the figure.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at 850 MHz, SS, with OCV | slack >= 0 | -4.4 ps WNS at placement with ideal clocks (P1); -64.6 ps WNS, -3,227 ps TNS after clock tree and global route (C1) | runs/placement.rst, runs/clock_tree.rst |
-| Hold at SS and FF | slack >= 0 | +9.8 ps at SS, +6.9 ps at FF with global-route parasitics, not signed off | C1 |
-| Hit throughput | 100% of one row per 16/LANES cycles | 100.0% | bench `hits`, sign-off run of cb95f19 |
+| Setup at 850 MHz, SS, with OCV | slack >= 0 | -4.2 ps WNS at placement with ideal clocks; -50.3 ps WNS, -1,659 ps TNS after clock tree and global route; missed | C2, runs/route.rst |
+| Hold at SS and FF | slack >= 0 | +13.9 ps at SS, +1.8 ps at FF with global-route parasitics, not signed off | C2 |
+| Hit throughput | 100% of one row per 16/LANES cycles | 100.0% | bench `hits`, landing test of 81707ad |
 | Sustained workload (90% hits, fills after 200 cycles) | >= 80% | 91.4% | bench `workload`, same run |
-| SLVT share of cells | <= 35% | 0% at placement (cell report) | P1 |
-| Core clock insertion delay | <= 350 ps | 525 ps at SS after global route (flow's latency report); missed | C1 |
-| Idle standard-cell power against full load | <= 15% | not measured | |
+| SLVT share of cells | <= 35% | 0% (the flow maps to LVT and RVT only) | P1, C2 |
+| Core clock insertion delay | <= 350 ps | 388 ps at SS after global route (flow's latency report); missed | C2, runs/clock_tree_trials.rst |
+| Idle standard-cell power against full load | <= 15% | 16.6% estimated after the tree (TT, placement parasitics, 78% of pins annotated); missed | runs/clock_tree_trials.rst |
 | Static IR drop per rail | <= 3% | not measured | |
-| Utilization at the floorplan, 4:3 outline | 54% | 53.95%, core 219.780 x 164.970 um | P1 |
+| Utilization at the floorplan, 4:3 outline | 54% | 53.92%, core 219.672 x 164.970 um | C2 floorplan |
 | Placed standard cells | about 50,000 | 49,946 at LANES = 4 | P1 |
-| Scan | 16 balanced chains | 16 chains of 514 to 515 flip-flops | P1, floorplan check |
-| Bench coverage | 90% lines and branches | passed | sign-off run of cb95f19 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 caught | sign-off run of the current commit's bench on the RTL of cb95f19 |
+| Scan | 16 balanced chains | 16 chains of 514 to 515 flip-flops, shifted intact in a gate-level run of the placed netlist | floorplan check, scan shift script |
+| Bench coverage | 90% lines and branches | 100% of lines and branches, five exclusions with reasons | landing test of 81707ad |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 caught | same run |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration documents with the
 review table; the bit-exact reference model and the two Murphi models; the full
 RTL at LANES = 4, chosen from the trial synthesis (runs/trial_synthesis.rst);
-the twelve-run self-checking testbench, which passes with coverage and mutant
-bars met; constraints for `func` and `shift`; the flow through synthesis,
-floorplan, taps, power grid, scan swap, global placement, scan stitching,
-repair and legalization; the early sign-off run and the floorplan and scan
-check on the placed database.
+the self-checking testbench with coverage of 100% and the mutant bars met;
+constraints for `func` and `shift`; the flow through synthesis, floorplan,
+taps, power grid, scan swap, global placement, scan stitching, repair,
+legalization, clock tree and global route; the early sign-off run and the
+floorplan and scan check on the placed database; the project's own checks
+(scan shift through every chain, a four-state reset simulation in Icarus,
+SLVT share, insertion delay, idle-to-load power) and the hand-off view
+targets, each shown failing once on a bad input and run on development
+databases.
+
+RTL freeze is declared at commit ee8717f. Later RTL changes need a reason
+from a report, a review or a failing test. The outline at freeze is a core of
+219.672 x 164.970 um (die 221.832 x 166.590 um).
 
 Open:
 
-- Setup misses by 4.4 ps at placement, on the forwarding select of lane group
-  A into the lane's first adder stage.
-- The clock tree built by the tool's own builder reaches 525 ps of insertion
-  delay, over the 350 ps cap, with 322 ps of skew between gated branches, and
-  setup falls to -64.6 ps after global route. The plan's tree (gates at the
-  first level, an LVT H-tree on M5 to M7) is not built yet.
-- Detailed routing, antenna repair, fill, GDS and the hand-off views (LEF,
-  Liberty, netlist, SPEF, SDC) have scripts but no finished run.
-- No whole `signoff run` has been made, so gate-level simulation, equivalence,
-  crossings, structure, slack with parasitics, power, IR drop, DRC and LVS are
-  unjudged.
-- The project's own checks for SLVT share, insertion delay, idle power and a
-  four-state reset simulation, and the scan shift simulation of the final
-  netlist, are not written yet.
-- Mutants of the sign-off draw at LANES = 4 that survive the extended bench:
-  the stream-against-promote compare, which cannot act at LANES = 4 because a
-  promote leaves L1 before the next stream grant (the bench catches it at
-  LANES = 8), the reset of the refused-promote flag and the marking of an
-  entry allocated in the marking cycle. The last two are argued to be
-  unreachable, which no proof backs.
+- Setup misses by 50.3 ps after global route. The worst paths are skew
+  between gated branches that the tree builder balanced with different
+  delay-buffer chains (about 90 ps between the lane groups' forwarding and
+  stage registers), and the AHB address decode into a clock gate of the
+  bridge, whose input budget is taken from the registers' mean clock arrival.
+- The core insertion delay reaches 388 ps at SS after global route. Trials of
+  the builder's settings, an own trunk, rebalancing of the gates and gates at
+  the root all left the longest branch between 350 and 436 ps, because it is
+  set by the builder's subtrees below the clock gates
+  (runs/clock_tree_trials.rst).
+- Idle power is estimated at 16.0 to 16.6% of full load. About 390 flip-flops
+  have no clock gate (the miss control's free list and its candidate and
+  request registers alone hold about 180 of them).
+- Detailed routing, GDS, the hand-off views on the routed database and a
+  whole `signoff run` are not finished, so gate-level simulation of the final
+  netlist, equivalence, crossings, slack with extracted parasitics, power, IR
+  drop, DRC and LVS are unjudged, and the own checks have not run on the
+  final netlist.
+- Mutants that survive: the stream-against-promote compare, which cannot act
+  at LANES = 4 because a promote leaves L1 before the next stream grant, the
+  reset of the refused-promote flag (a promote is never refused at
+  LANES = 4, so that path is dead logic there) and the marking of an entry
+  allocated in the marking cycle (no stream lookup can be in L1 then). Each
+  argument was checked with properties on a reduced copy of the design
+  outside the repository; those checks are not part of the project's tests.
+- The idle bench run is not in design.json, which already holds the twelve
+  runs that the sign-off tool accepts, so sign-off does not run it; the
+  activity target of make does.
 - The lane groups are larger than the plan's estimate (about 11,000 cells each
   at LANES = 4), and the miss control is 13,852 cells against the plan's 3,500.
 
@@ -78,20 +94,20 @@ Open:
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; top `emb_slice` |
-| tb/ | top-level testbench, macro models, development model of the clock-gate cell, unit benches |
+| tb/ | top-level testbench, gate-level benches (tb/gate), macro models, development model of the clock-gate cell, unit benches |
 | model/ | reference model, vector generator, pytest cases, Murphi models |
 | tests/cases/ | vectors generated by `make vectors` |
 | constraints/ | SDC of the modes `func` and `shift` |
 | flow/ | one Yosys or OpenROAD script per stage, settings by stage, make rules |
-| scripts/ | floorplan and scan check |
+| scripts/ | floorplan and scan check, scan shift, four-state reset, SLVT share, insertion delay and power checks |
 | signoff/ | sign-off configuration and the specification's limits |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | table of runs, run records, layout picture and report excerpts |
 
 ## Tools
 
-The flow needs Yosys (with read_slang), OpenROAD, Verilator, Python 3 with
-pytest, rumur (for `make model`) and the ASAP7 platform of
+The flow needs Yosys (with read_slang), OpenROAD, KLayout, Verilator, Icarus
+Verilog, Python 3 with pytest, rumur (for `make model`) and the ASAP7 platform of
 OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. Sign-off is the
 installed `signoff` command; only its SIGNOFF PASS counts as signed off.
 
@@ -99,7 +115,9 @@ installed `signoff` command; only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test: model tests, sign-off lock, design, bench and mutants, the flow through scan stitching and legalized placement, the early sign-off run and the floorplan and scan check |
+| `make test` | the landing test: model tests, sign-off lock, design, bench, coverage and mutants, the flow through scan stitching and legalized placement, the early sign-off run and the floorplan and scan check |
+| `make signoff` | every stage to GDS, the hand-off views, the whole sign-off run and the project's own checks (hours, outside CI) |
+| `make gds`, `make views` | the routed layout and its GDS; abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in build/views |
 | `make place` | the flow through legalized placement with reports in build/flow/reports |
 | `make model` | the Murphi models, outside CI (about two minutes) |
 | `make vectors` | regenerates tests/cases from the reference model |
