@@ -108,7 +108,11 @@ The block's supply pins are on M9, on the straps of an M8 and M9 mesh, and the
 chip's grid connects to them from above. Signals inside the slice are routed on
 M2 to M7. The slice's static IR drop is held to at most 3% of the supply on
 each rail, judged from feed points on its M9 straps at an assumed bump pitch of
-50 um. The chip's own drop to those points adds to it, so the chip's IR budget
+50 um. The sign-off configuration places the VDD bumps on a 50 um grid starting
+at (36, 33) um and the VSS bumps on the same grid shifted by 25 um in both
+directions, each fed at one point on its nearest M9 strap. A chip whose bumps
+fall elsewhere must check the drop again. The chip's own drop to those points
+adds to it, so the chip's IR budget
 must leave the slice its share. The slice's idle standard-cell power, with no
 traffic and both clocks running, is held to at most 15% of its full-load power,
 as the chip's power budget assumes the slices go quiet during each step's dense

@@ -109,7 +109,7 @@ $(FLOW_BUILD)/5_1_grt.hash: $(FLOW_BUILD)/4_cts.odb flow/grt.tcl $(FLOW_COMMON) 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.hash
 	$(call flow_run,$(OPENROAD),flow/grt.tcl,$(FLOW_BUILD)/5_1_grt.log)
 
-$(FLOW_BUILD)/5_2_route.hash: $(FLOW_BUILD)/5_1_grt.odb flow/drt.tcl $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SETTINGS)/synth.tcl $(FLOW_SETTINGS)/place.tcl $(FLOW_SDC) flow_force
+$(FLOW_BUILD)/5_2_route.hash: $(FLOW_BUILD)/5_1_grt.odb flow/drt.tcl $(FLOW_SETTINGS)/drt.tcl $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SETTINGS)/synth.tcl $(FLOW_SETTINGS)/place.tcl $(FLOW_SDC) flow_force
 	$(call flow_stamp)
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.hash
 	$(call flow_run,$(OPENROAD),flow/drt.tcl,$(FLOW_BUILD)/5_2_route.log)

@@ -74,3 +74,26 @@ clock arrival, 136 ps, while the gate itself is clocked at 46 ps, so the
 decode has 90 ps less than a register would. The hold buffers come mostly
 from the same skew between gated branches and from the SRAMs' 50 ps input
 hold.
+
+Detailed routing of C2 converged where C1's had not: after the first pass
+14,843 violations (19,669 in C1), M2's end-of-line keep-out still the largest
+group, then 2,137, 1,305, 70, 38 and 37. From the sixth pass on, the router's
+stubborn-tile passes took about five minutes each for 37 to 30 violations, so
+the remaining 55 of the 64 allowed passes would have run for hours. The run
+was stopped in its tenth pass (no database is written before the end) and
+started again from the global-routed database with six passes on 14
+threads.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 14843.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0      0    705      0     83      0     69      0      6      0     14      0      1
+   Metal Spacing       75      0    328      0    680      0    202      0    108      0    128      0      4
+   Recheck             18      0   2988      0   1698      0    281      0     35      0      6      0      0
+   Short                0      1   1106     29    200     13    204     12    113      6    138      0      0
+   eolKeepOut           0      0   4623      0    318      0    308      0     30      0     63      0      3
+   [INFO DRT-0267] cpu time = 04:12:21, elapsed time = 00:32:48, memory = 19949.91 (MB), peak = 21616.96 (MB)
+   ...
+   [INFO DRT-0199]   Number of violations = 37.
+   [INFO DRT-0195] Start 7th stubborn tiles iteration.
