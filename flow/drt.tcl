@@ -12,10 +12,5 @@ detailed_route -droute_end_iter $drt(end_iteration) -output_drc $reports/route_d
 # the technology LEF has no antenna rules and the library no diode, so antennas are counted, not repaired
 check_antennas -report_file $reports/route_antennas.txt
 
-# fillers only: a decap's M1 obstruction can break spacing to routed pin access
-filler_placement $route(fill)
-check_placement -verbose
-global_connect
-
 report_design_area
 write_db $build/5_2_route.odb

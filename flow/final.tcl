@@ -3,8 +3,11 @@ read_db $build/5_2_route.odb
 set ::clock_tree_built 1
 read_timing
 
-# gaps left by any cell added since routing
-filler_placement $route(fill)
+source flow/settings/final.tcl
+
+# fillers only, one pair for each threshold implant: a decap's M1 obstruction can break spacing
+# to routed pin access
+filler_placement $final(fill)
 global_connect
 check_placement -verbose
 

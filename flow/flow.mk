@@ -114,7 +114,7 @@ $(FLOW_BUILD)/5_2_route.hash: $(FLOW_BUILD)/5_1_grt.odb flow/drt.tcl $(FLOW_SETT
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.hash
 	$(call flow_run,$(OPENROAD),flow/drt.tcl,$(FLOW_BUILD)/5_2_route.log)
 
-$(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_2_route.odb flow/final.tcl $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SETTINGS)/synth.tcl $(FLOW_SETTINGS)/place.tcl $(FLOW_SDC) flow_force
+$(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_2_route.odb flow/final.tcl $(FLOW_SETTINGS)/final.tcl $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SETTINGS)/synth.tcl $(FLOW_SETTINGS)/place.tcl $(FLOW_SDC) flow_force
 	$(call flow_stamp)
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.hash
 	$(call flow_run,$(OPENROAD),flow/final.tcl,$(FLOW_BUILD)/6_final.log)

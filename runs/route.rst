@@ -97,3 +97,17 @@ threads.
    ...
    [INFO DRT-0199]   Number of violations = 37.
    [INFO DRT-0195] Start 7th stubborn tiles iteration.
+
+The second detailed route reached 55 violations after its fourth pass, and
+then the stage stopped in filler placement before writing its database:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 15:04:53, elapsed time = 01:10:24, memory = 20530.24 (MB), peak = 25258.64 (MB)
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+The fill list held only the LVT fillers, while the design has RVT cells. The
+routed database is now written straight after routing and the antenna count,
+and filler placement moved to the final stage with an LVT and an RVT pair
+(checked on the global-routed database: 464,270 fillers placed, placement
+legal). The third detailed route started from the global-routed database.
