@@ -63,12 +63,12 @@ and the DRC count from detailed routing.
 
    * - C2 clock tree and global route
      - ee8717f (flow 606e5aa)
-     - clock tree, repair at SS and FF, global route, detailed route started
+     - clock tree, repair at SS and FF, global route; two detailed routes without a database
      - -32.9 after the tree, -50.3 after global route
      - -368.6, -1,658.8
      - met at SS and FF (+13.9 and +1.8 ps, global-route parasitics)
      - 0
-     - 14,843 after the first detailed-route pass
+     - 14,843 after the first pass, 37 after six (run stopped), 55 after four (run failed in fill)
      - 21,567 with macros
      - see route.rst
 

@@ -12,13 +12,17 @@ standard cells, using the project's own Yosys and OpenROAD Tcl flow.
 ![Placed layout](runs/place_layout.png)
 
 The design is not signed off. It has been synthesized, placed, given a clock
-tree and globally routed at full size, and detailed routing is running; the
-GDS, the hand-off views and a whole sign-off run are still to come.
+tree and globally routed at full size. Detailed routing converged to 37 and
+then 55 violations in two runs, but neither left a routed database (one was
+stopped in its stubborn-tile passes, the other failed in filler placement), so
+the GDS, the hand-off views and a whole sign-off run are still to come.
 
 ## Targets and results
 
 Figures come from the RTL of commit ee8717f and the flow of commit 606e5aa
-(runs P1 to C2 in runs/README.rst), unless the row says otherwise. "Not
+(runs P1 to C2 in runs/README.rst), unless the row says otherwise. Later
+commits change only the detailed-route and final stages, the documents and
+the records. "Not
 measured" means that no run has reached the stage that gives the figure.
 
 | Target | Limit | Result | Run |
@@ -54,7 +58,9 @@ databases.
 
 RTL freeze is declared at commit ee8717f. Later RTL changes need a reason
 from a report, a review or a failing test. The outline at freeze is a core of
-219.672 x 164.970 um (die 221.832 x 166.590 um).
+219.672 x 164.970 um (die 221.832 x 166.590 um). The floorplan script still
+derives the outline from the 54% utilization, which gives this outline for the
+frozen RTL; it is not yet written into the floorplan settings.
 
 Open:
 
@@ -71,8 +77,9 @@ Open:
 - Idle power is estimated at 16.0 to 16.6% of full load. About 390 flip-flops
   have no clock gate (the miss control's free list and its candidate and
   request registers alone hold about 180 of them).
-- Detailed routing, GDS, the hand-off views on the routed database and a
-  whole `signoff run` are not finished, so gate-level simulation of the final
+- No routed database exists yet (runs/route.rst). Detailed routing, GDS, the
+  hand-off views on the routed database and a whole `signoff run` are not
+  finished, so gate-level simulation of the final
   netlist, equivalence, crossings, slack with extracted parasitics, power, IR
   drop, DRC and LVS are unjudged, and the own checks have not run on the
   final netlist.
@@ -86,6 +93,10 @@ Open:
 - The idle bench run is not in design.json, which already holds the twelve
   runs that the sign-off tool accepts, so sign-off does not run it; the
   activity target of make does.
+- flow/settings/route.tcl still holds two settings that no stage reads any
+  more (the old pass limit and fill list, now in the detailed-route and final
+  settings). Editing that file would change the stamps of the clock-tree and
+  global-route stages, so it waits for the next run from the clock tree.
 - The lane groups are larger than the plan's estimate (about 11,000 cells each
   at LANES = 4), and the miss control is 13,852 cells against the plan's 3,500.
 
