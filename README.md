@@ -9,13 +9,12 @@ block on a second, asynchronous clock. The block is implemented flat on ASAP7
 at 850 MHz (SS, 0.63 V, 100 C) with seven SRAM macros and about 50,000 placed
 standard cells, using the project's own Yosys and OpenROAD Tcl flow.
 
-![Placed layout](runs/place_layout.png)
+The design is not signed off. It has been taken at full size to a routed
+layout and GDS (run C2, 37 router violations left) and through a first whole
+`signoff run`, whose misses stand in signoff/pending. That run had not ended
+when the last commit was made, so the checks after `macros` are unread.
 
-The design is not signed off. It has been synthesized, placed, given a clock
-tree and globally routed at full size. Detailed routing converged to 37 and
-then 55 violations in two runs, but neither left a routed database (one was
-stopped in its stubborn-tile passes, the other failed in filler placement), so
-the GDS, the hand-off views and a whole sign-off run are still to come.
+![Routed layout](runs/route_layout.png)
 
 ## Targets and results
 
@@ -27,17 +26,17 @@ measured" means that no run has reached the stage that gives the figure.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at 850 MHz, SS, with OCV | slack >= 0 | -4.2 ps WNS at placement with ideal clocks; -50.3 ps WNS, -1,659 ps TNS after clock tree and global route; missed | C2, runs/route.rst |
-| Hold at SS and FF | slack >= 0 | +13.9 ps at SS, +1.8 ps at FF with global-route parasitics, not signed off | C2 |
+| Setup at 850 MHz, SS, with OCV | slack >= 0 | -26.4 ps, 54 endpoints, on the routed layout with extracted parasitics (sign-off); -50.3 ps at global route; missed | C2, sign-off run of 7807893 |
+| Hold at SS and FF | slack >= 0 | func: -8.8 ps at FF (26 endpoints into SRAM write data); shift: -178 ps on bridge paths; missed | same run |
 | Hit throughput | 100% of one row per 16/LANES cycles | 100.0% | bench `hits`, landing test of 81707ad |
 | Sustained workload (90% hits, fills after 200 cycles) | >= 80% | 91.4% | bench `workload`, same run |
-| SLVT share of cells | <= 35% | 0% (the flow maps to LVT and RVT only) | P1, C2 |
-| Core clock insertion delay | <= 350 ps | 388 ps at SS after global route (flow's latency report); missed | C2, runs/clock_tree_trials.rst |
+| SLVT share of cells | <= 35% | 0% of 61,727 cells on the routed layout (own script) | C2 |
+| Core clock insertion delay | <= 350 ps | 358.5 ps at SS on the routed layout (own script); missed | C2, runs/clock_tree_trials.rst |
 | Idle standard-cell power against full load | <= 15% | 16.6% estimated after the tree (TT, placement parasitics, 78% of pins annotated); missed | runs/clock_tree_trials.rst |
-| Static IR drop per rail | <= 3% | not measured | |
+| Static IR drop per rail | <= 3% | not read (the sign-off run had not reached it) | |
 | Utilization at the floorplan, 4:3 outline | 54% | 53.92%, core 219.672 x 164.970 um | C2 floorplan |
 | Placed standard cells | about 50,000 | 49,946 at LANES = 4 | P1 |
-| Scan | 16 balanced chains | 16 chains of 514 to 515 flip-flops, shifted intact in a gate-level run of the placed netlist | floorplan check, scan shift script |
+| Scan | 16 balanced chains | 16 chains of 514 to 515 flip-flops, shifted intact through every chain of the final netlist (own script); four-state reset check passes on it | floorplan check, scan shift script |
 | Bench coverage | 90% lines and branches | 100% of lines and branches, five exclusions with reasons | landing test of 81707ad |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 caught | same run |
 
@@ -77,12 +76,13 @@ Open:
 - Idle power is estimated at 16.0 to 16.6% of full load. About 390 flip-flops
   have no clock gate (the miss control's free list and its candidate and
   request registers alone hold about 180 of them).
-- No routed database exists yet (runs/route.rst). Detailed routing, GDS, the
-  hand-off views on the routed database and a whole `signoff run` are not
-  finished, so gate-level simulation of the final
-  netlist, equivalence, crossings, slack with extracted parasitics, power, IR
-  drop, DRC and LVS are unjudged, and the own checks have not run on the
-  final netlist.
+- The first whole sign-off run of the routed layout passed lock, size,
+  design, bench, coverage, grid, placement, equivalence, parasitics, corners,
+  power and macros, and failed structure (allow lists), crossings (entries
+  missing), electrical (four slews), slack and LVS (two shorts of fill_data
+  pins); its later checks were not read. The router left 37 violations. The
+  hand-off views were written from the routed database; the idle-to-load
+  check has not run on the final netlist.
 - Mutants that survive: the stream-against-promote compare, which cannot act
   at LANES = 4 because a promote leaves L1 before the next stream grant, the
   reset of the refused-promote flag (a promote is never refused at
