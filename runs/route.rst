@@ -111,3 +111,26 @@ routed database is now written straight after routing and the antenna count,
 and filler placement moved to the final stage with an LVT and an RVT pair
 (checked on the global-routed database: 464,270 fillers placed, placement
 legal). The third detailed route started from the global-routed database.
+
+The third detailed route ended with 37 violations after six passes (63
+minutes on 14 threads) and no antenna violation, and the final stage, GDS and
+views followed (``make final gds views``). The first whole ``signoff run`` on
+that layout gave, for the checks read before the last commit:
+
+.. code-block:: text
+
+   FAIL  slack        28 of 36 items passed, 372 s
+           fail setup/func/SS: -0.026409 ns (at least 0), rows/group_a/add_phase[0]$_DFF_P_/QN to rows/group_a/lanes[1].unit/stage_small[25]$_DFF_P_/D; 54 of 18076 endpoints miss
+           fail hold/func/FF: -0.008799 ns (at least 0), rows/group_a/write_phases[3].words[26]$_DFF_P_/QN to rows/h0.memory/wd_in[218]; 26 of 17992 endpoints miss
+           fail hold/shift/SS: -0.17818 ns (at least 0), bridge.addr_hold_q[9]$_DFF_P_/QN to bridge.addr_capture_q[9]$_DFF_P_/D; 44 of 18074 endpoints miss
+   FAIL  electrical   11 of 13 items passed, 371 s
+   FAIL  lvs          6 of 7 items passed, 409 s
+           fail shorts: 2 shorts: VDD to fill_data[16] to fill_data[24] to fill_data[75], VSS to fill_data[21] to fill_data[55] to fill_data[81]
+   PASS  equiv        6 of 6 items passed, 300 s
+   PASS  power        4 of 4 items passed, 544 s
+
+Setup came out 24 ps better with extracted parasitics than at global route.
+The own insertion-delay script read 358.5 ps at SS (mean 311.5 ps), the scan
+shift passed through all 16 chains of the final netlist and the four-state
+reset check passed on it. The shift-mode hold misses are paths that the
+flow's hold repair does not see, because it repairs in ``func`` only.
