@@ -12,7 +12,7 @@ standard cells, using the project's own Yosys and OpenROAD Tcl flow.
 The design is not signed off. It has been taken at full size to a routed
 layout and GDS (run C2, 37 router violations left) and through a first whole
 `signoff run`, whose misses stand in signoff/pending. That run had not ended
-when the last commit was made, so the checks after `macros` are unread.
+when the last commit was made, so DRC and its last checks are unread.
 
 ![Routed layout](runs/route_layout.png)
 
@@ -33,7 +33,7 @@ measured" means that no run has reached the stage that gives the figure.
 | SLVT share of cells | <= 35% | 0% of 61,727 cells on the routed layout (own script) | C2 |
 | Core clock insertion delay | <= 350 ps | 358.5 ps at SS on the routed layout (own script); missed | C2, runs/clock_tree_trials.rst |
 | Idle standard-cell power against full load | <= 15% | 16.6% estimated after the tree (TT, placement parasitics, 78% of pins annotated); missed | runs/clock_tree_trials.rst |
-| Static IR drop per rail | <= 3% | not read (the sign-off run had not reached it) | |
+| Static IR drop per rail | <= 3% | passed (sign-off ir check, feed points at 50 um per rail) | sign-off run of 7807893 |
 | Utilization at the floorplan, 4:3 outline | 54% | 53.92%, core 219.672 x 164.970 um | C2 floorplan |
 | Placed standard cells | about 50,000 | 49,946 at LANES = 4 | P1 |
 | Scan | 16 balanced chains | 16 chains of 514 to 515 flip-flops, shifted intact through every chain of the final netlist (own script); four-state reset check passes on it | floorplan check, scan shift script |
@@ -78,9 +78,11 @@ Open:
   request registers alone hold about 180 of them).
 - The first whole sign-off run of the routed layout passed lock, size,
   design, bench, coverage, grid, placement, equivalence, parasitics, corners,
-  power and macros, and failed structure (allow lists), crossings (entries
-  missing), electrical (four slews), slack and LVS (two shorts of fill_data
-  pins); its later checks were not read. The router left 37 violations. The
+  power, macros, IR drop, exceptions, constraints, SDC and gate-level
+  simulation, and failed structure (allow lists), crossings (entries
+  missing), electrical (four slews), slack, clock slew (128 ps against 60 ps
+  at 83 pins) and routing and LVS (the M5 power straps reach the die edge and
+  short the north M5 pins); DRC and the last checks were not read. The router left 37 violations. The
   hand-off views were written from the routed database; the idle-to-load
   check has not run on the final netlist.
 - Mutants that survive: the stream-against-promote compare, which cannot act
