@@ -33,6 +33,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement; the RTL ties scan_out low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the fabric clock tree to the core clock tree, so that shift holds across the skew between the trees"
+
+[[allow]]
+what = "constant_output"
+names = ["miss_data", "miss_side[29]", "miss_side[30]", "miss_side[31]", "miss_side[32]", "miss_side[33]", "miss_side[34]", "miss_side[35]", "miss_side[36]", "miss_side[37]", "miss_side[38]", "miss_side[39]", "wb_side[37]", "wb_side[38]", "wb_side[39]"]
+reason = "a miss request carries only its row ID, so its payload and exponent field are zero, and the reserved sideband bits are driven zero"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_side[37]", "fill_side[38]", "fill_side[39]", "s_upd_tuser[29]", "s_upd_tuser[30]", "s_upd_tuser[31]", "htrans[0]"]
+reason = "reserved fill sideband bits and the unused top bits of TUSER are ignored, and the AHB slave treats sequential and non-sequential transfers alike"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge.request_q", "bridge.acknowledge_q", "regs.core_ready_q"]
+reason = "request and acknowledge levels of the register bridge's four-phase handshake, and the core's ready level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through the reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge.addr_hold_q", "bridge.write_hold_q", "bridge.wdata_hold_q"]
+to = ["bridge.addr_capture_q", "bridge.write_capture_q", "bridge.wdata_capture_q"]
+reason = "held in the fabric domain while the request level is high, and captured by the core only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge.rdata_hold_q"]
+to = ["bridge.rdata_capture_q"]
+reason = "held in the core domain before the acknowledge rises, and captured by the fabric only once the synchronized acknowledge is seen"
+
 [power]
 mode = "func"
 macro_mw.fakeram7_256x256 = 3.0
