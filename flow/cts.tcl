@@ -28,6 +28,40 @@ clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
   -sink_clustering_max_diameter $cts(cluster_diameter)
 report_cts -out_file $reports/cts_tree.txt
 
+# below 200 sinks the builder does not cluster, and a leaf buffer whose spot falls on a macro is pushed
+# to the macro's edge, up to 100 um from its registers; such a buffer moves to its registers' centre
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} continue
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {round($sum_x / [llength $sinks])}]
+  set y [expr {round($sum_y / [llength $sinks])}]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  if {abs($x - $buffer_x) + abs($y - $buffer_y) > $cts(leaf_offset) * $um} {
+    $buffer setLocation $x $y
+    incr moved
+  }
+}
+puts "cts: $moved leaf buffers moved to their registers"
+
 # the builder puts each root buffer at the centre of its sinks, so the port's weak driver charged the
 # whole root wire; the root buffer moves to the pin and drives that wire itself
 foreach port {clk hclk} {
@@ -140,6 +174,139 @@ dict for {sram entries} $srams {
 # port budgets and clocks follow the built tree from here on
 set ::clock_tree_built 1
 read_timing
+estimate_parasitics -placement
+
+# latest rising arrival of the core clock at a pin, in ps
+proc late_arrival {pin} {
+  if {$pin eq ""} {
+    return ""
+  }
+  set edge [[sta::find_clock core_clk] time rise]
+  set latest ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] || $name ne "core_clk"} continue
+      set time [expr {([$path arrival] - $edge) * 1e12}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+# register clock pins below a clock net, through buffers and clock gates
+proc sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master]} {
+      set output [[$inst findITerm GCLK] getNet]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks "[$inst getName]/CLK"
+      continue
+    } else {
+      continue
+    }
+    if {$output ne "NULL"} {
+      lappend sinks {*}[sinks_below $output]
+    }
+  }
+  return $sinks
+}
+
+# the builder balances against its own estimate of the leaves it built, and once those leaves moved to
+# their registers the padded branches ended up to 50 ps after the latest unpadded register; a load of a
+# delay buffer moves to the buffer's input where every register below it stays at or after that register
+sta::worst_slack_cmd max
+set latency [dict create]
+foreach pin [sinks_below [[$block findBTerm clk] getNet]] {
+  set time [late_arrival [get_pins $pin]]
+  if {$time ne ""} {
+    dict set latency $pin $time
+  }
+}
+set padded [dict create]
+set delays {}
+foreach inst [$block getInsts] {
+  if {![string match *delaybuf_*_core_clk [$inst getName]]} continue
+  set below [sinks_below [[$inst findITerm Y] getNet]]
+  foreach pin $below {
+    dict set padded $pin 1
+  }
+  set input_time [late_arrival [get_pins -quiet [$inst getName]/A]]
+  set output_time [late_arrival [get_pins -quiet [$inst getName]/Y]]
+  if {$input_time eq "" || $output_time eq ""} {
+    puts "cts: no core clock arrival at [$inst getName]"
+    continue
+  }
+  lappend delays [list [$inst getName] [llength $below] [expr {$output_time - $input_time}]]
+}
+set natural 0.0
+dict for {pin time} $latency {
+  if {![dict exists $padded $pin] && $time > $natural} {
+    set natural $time
+  }
+}
+
+# registers below one load of a clock net
+proc load_sinks {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    return [sinks_below [[$inst findITerm Y] getNet]]
+  } elseif {[string match ICG* $master]} {
+    return [sinks_below [[$inst findITerm GCLK] getNet]]
+  }
+  return [list "[$inst getName]/CLK"]
+}
+
+set moved_loads 0
+set removed 0
+for {set pass 0} {$pass < $cts(trim_passes)} {incr pass} {
+  set changed 0
+  foreach entry [lsort -integer -decreasing -index 1 $delays] {
+    lassign $entry name count delay
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      set below {}
+      foreach pin [load_sinks $iterm] {
+        if {[dict exists $latency $pin]} {
+          lappend below $pin
+        }
+      }
+      if {![llength $below]} continue
+      set earliest [tcl::mathfunc::min {*}[lmap pin $below {dict get $latency $pin}]]
+      if {$earliest - $delay < $natural - $cts(trim_tolerance)} continue
+      $iterm disconnect
+      $iterm connect $input
+      foreach pin $below {
+        dict set latency $pin [expr {[dict get $latency $pin] - $delay}]
+      }
+      incr moved_loads
+      set changed 1
+    }
+    if {[llength [$output getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  if {!$changed} break
+}
+puts [format "cts: %d loads moved ahead of their delay buffer, %d of %d delay buffers removed, latest unpadded register at %.1f ps" \
+  $moved_loads $removed [llength $delays] $natural]
 estimate_parasitics -placement
 report_stage cts_before_repair
 

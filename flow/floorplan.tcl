@@ -27,6 +27,12 @@ set width [expr {sqrt($core_area / $floorplan(aspect))}]
 set width [expr {ceil($width / $floorplan(site_width)) * $floorplan(site_width)}]
 set height [expr {$width * $floorplan(aspect)}]
 set height [expr {ceil($height / $floorplan(row_height)) * $floorplan(row_height)}]
+
+# the outline is fixed from RTL freeze on, so later netlists change the utilization, not the core
+if {[info exists floorplan(frozen_core)]} {
+  puts [format "floorplan: derived core %.3f x %.3f um, frozen core used" $width $height]
+  lassign $floorplan(frozen_core) width height
+}
 set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
 puts [format "floorplan: cells %.1f um2 + macros %.1f um2 = %.1f um2" $cell_area $macro_area [expr {$cell_area + $macro_area}]]
 puts [format "floorplan: / %.2f utilization = %.1f um2, at %.2f height to width" $floorplan(utilization) $core_area $floorplan(aspect)]

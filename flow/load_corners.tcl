@@ -21,9 +21,9 @@ dict for {corner kit_corner} $corners {
 }
 
 # the platform's clock wire is 51 ohm/um, so the tree is estimated on M5 instead
-proc read_timing {} {
+proc read_timing {{sdc ""}} {
   global place platform_dir synth cts
-  read_sdc $place(sdc)
+  read_sdc [expr {$sdc eq "" ? $place(sdc) : $sdc}]
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $cts(wire_layer)
   set_dont_use $synth(dont_use)

@@ -7,6 +7,9 @@ set cts(wire_layer) M5
 set cts(cluster_size) 20
 set cts(cluster_diameter) 25
 set cts(buffer_distance) 80
+set cts(trim_tolerance) 5.0
+set cts(trim_passes) 4
+set cts(leaf_offset) 10.0
 set cts(macros) {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64}
 set cts(setup_margin) 0
 set cts(hold_margin) 10

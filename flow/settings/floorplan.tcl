@@ -1,5 +1,6 @@
 set floorplan(utilization) 0.54
 set floorplan(tolerance) 0.005
+set floorplan(frozen_core) {219.672 164.970}
 set floorplan(aspect) 0.75
 set floorplan(site) asap7sc7p5t
 set floorplan(margin_x) 1.08
