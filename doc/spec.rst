@@ -628,6 +628,15 @@ group (the miss-table entries open on the L1 kind and the entry's own state,
 not on the tag match). The tag RAM clocks, L1, W and W2 share one gated
 branch, so that little of the set-state loop's clock path is unshared.
 
+With no traffic every gate of the miss control is closed. Its free list
+opens on a stream or promote in L1 or on a valid replay or close candidate,
+the candidates and counts one cycle longer, the request link on a requesting
+entry or a valid candidate, the miss buffer port on an access, and the
+write-back pointers while a slot is pending. The registers left on the
+ungated clock are the control and state bits that must see every edge, such
+as the synchronizers, the stream's ready and valid bits and the lookup's
+result flags.
+
 Clock crossing
 ~~~~~~~~~~~~~~
 
@@ -704,6 +713,12 @@ every ``sync_2ff`` are scan flip-flops. The flip-flops are stitched after
 placement into 16 balanced chains of about 500 flip-flops each. A chain that
 passes from the fabric tree to the core tree has a lockup latch at that point,
 and no chain ends on a synchronizer's first stage.
+
+Because one clock drives both trees in this mode, the bridge's crossings and
+the AHB outputs get hold checks that the functional mode does not have. The
+flow repairs hold for this mode in a stage of its own after the clock tree,
+with the scan enable left free, because a clock gate whose test enable is held
+at 1 passes no edge in the flow's timer.
 
 Floorplan
 ---------
@@ -847,11 +862,20 @@ sinks within 25 um and a buffer at least every 80 um. The root buffer of each
 tree is placed at its pin. Trunk nets are routed on M5 to M7, and leaf nets on
 the signal layers. The builder places each clock gate beside its registers
 and hangs it on a leaf of the root tree, and it pads the shorter branches
-with delay buffers to the deepest gated branch. The SRAM clock pins are kept
-off the builder's tree and get a buffer of their own, fed from the net above
-the nearest register leaf. Clock nets are kept from every timing repair. The
-tree's insertion delay must stay within 350 ps to match the DMA engine and the
-neighbouring slices.
+with delay buffers to the deepest gated branch.
+
+Two corrections follow the builder. Below 200 sinks it does not cluster, and
+a leaf buffer whose spot falls on a macro is pushed to the macro's edge, far
+from its registers, so every leaf buffer more than 10 um from the centre of
+its registers is moved there. The builder also padded against the latency of
+those long leaves, so a load of a delay buffer is moved ahead of the buffer
+wherever every register below it still arrives no more than 5 ps before the
+latest register that has no delay buffer above it.
+
+The SRAM clock pins are kept off the builder's tree and get a buffer of their
+own, fed from the net above the nearest register leaf. Clock nets are kept
+from every timing repair. The tree's insertion delay must stay within 350 ps
+to match the DMA engine and the neighbouring slices.
 
 The plan's tree, with the gates at the first level below the root, is not
 built. The runs record the trials of an own trunk and of rebalancing, and the

@@ -163,8 +163,14 @@ dict for {sram entries} $srams {
   foreach entry $entries {
     [lindex $entry 0] connect $net
   }
+  # a buffer far from its leaf stands beside the leaf and drives the long wire itself, so that the
+  # leaf's input net stays short
   lassign [center [$sram getBBox]] sx sy
   set side [expr {$x < $sx ? -1 : 1}]
+  if {$nearest > $cts(sram_reach)} {
+    lassign [center [[$best getInst] getBBox]] x y
+    set side 1
+  }
   $buffer setLocation [expr {round(($x + $side * $cts(sram_buffer_offset)) * $um)}] [expr {round($y * $um)}]
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s on %s from %s, beside leaf %s %.1f um away" [$sram getName] [$net getName] \
