@@ -77,11 +77,10 @@ foreach port {clk hclk} {
   }
 }
 
-# leaf nets of a clock net: through buffers only, to nets that reach registers and no buffer
-proc leaf_nets {net} {
-  set leaves {}
-  set registers 0
-  set buffers 0
+# nets of the ungated tree that feed clock gates: through buffers only
+proc gate_feeds {net} {
+  set feeds {}
+  set gates 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
@@ -89,30 +88,16 @@ proc leaf_nets {net} {
     if {[string match BUF* $master]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
-        incr buffers
-        lappend leaves {*}[leaf_nets $output]
+        lappend feeds {*}[gate_feeds $output]
       }
-    } elseif {![string match ICG* $master] && ![[$inst getMaster] isBlock]} {
-      incr registers
+    } elseif {[string match ICG* $master]} {
+      incr gates
     }
   }
-  if {$registers > 0 && $buffers == 0} {
-    lappend leaves $net
+  if {$gates > 0} {
+    lappend feeds $net
   }
-  return $leaves
-}
-
-# net that feeds the buffer driving a net, or NULL at a port or a clock gate
-proc upstream_net {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return NULL
-    }
-    return [[$inst findITerm A] getNet]
-  }
-  return NULL
+  return $feeds
 }
 
 proc center {box} {
@@ -120,9 +105,9 @@ proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $um}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $um}]]
 }
 
-# each sram gets a clock buffer of its own beside its clock pins, fed from the net that feeds the
-# nearest leaf buffer of its clock (or a net further up, by setting), so that it sits at about the
-# flops' depth of the tree
+# each sram gets buffers of its own beside its clock pins, fed from the nearest net that feeds clock
+# gates, so that it sits near the depth of the gated registers; once the miss control was gated, the
+# ungated register tree kept too few leaves to reach the srams
 set db [ord::get_db]
 set sram_buffer [$db findMaster $cts(sram_buffer)]
 set srams [dict create]
@@ -132,49 +117,42 @@ foreach entry $sram_pins {
 dict for {sram entries} $srams {
   lassign [lindex $entries 0] iterm name
   lassign [center [$iterm getBBox]] x y
-  set best ""
+  set parent ""
   set nearest 1e9
-  foreach leaf [leaf_nets [$block findNet $name]] {
-    foreach driver [$leaf getITerms] {
+  foreach feed [gate_feeds [$block findNet $name]] {
+    foreach driver [$feed getITerms] {
       if {![$driver isOutputSignal]} continue
       lassign [center [[$driver getInst] getBBox]] dx dy
       set distance [expr {abs($dx - $x) + abs($dy - $y)}]
       if {$distance < $nearest} {
         set nearest $distance
-        set best $driver
+        set parent $feed
       }
     }
   }
-  if {$best eq ""} {
-    error "cts: no leaf net of $name for [$sram getName]"
+  if {$parent eq ""} {
+    error "cts: no net of $name feeds a clock gate near [$sram getName]"
   }
-  set parent [[[$best getInst] findITerm A] getNet]
-  for {set level 1} {$level < $cts(sram_levels)} {incr level} {
-    set above [upstream_net $parent]
-    if {$above eq "NULL"} break
-    set parent $above
-  }
-  set label [string map {/ _ . _} [$sram getName]]
-  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$label]
-  set net [odb::dbNet_create $block clknet_sram_$label]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  foreach entry $entries {
-    [lindex $entry 0] connect $net
-  }
-  # a buffer far from its leaf stands beside the leaf and drives the long wire itself, so that the
-  # leaf's input net stays short
   lassign [center [$sram getBBox]] sx sy
   set side [expr {$x < $sx ? -1 : 1}]
-  if {$nearest > $cts(sram_reach)} {
-    lassign [center [[$best getInst] getBBox]] x y
-    set side 1
+  set label [string map {/ _ . _} [$sram getName]]
+  set input $parent
+  for {set stage 0} {$stage < $cts(sram_stages)} {incr stage} {
+    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_${label}_$stage]
+    set net [odb::dbNet_create $block clknet_sram_${label}_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    set offset [expr {($cts(sram_stages) - $stage) * $cts(sram_buffer_offset)}]
+    $buffer setLocation [expr {round(($x + $side * $offset) * $um)}] [expr {round($y * $um)}]
+    $buffer setPlacementStatus PLACED
+    set input $net
   }
-  $buffer setLocation [expr {round(($x + $side * $cts(sram_buffer_offset)) * $um)}] [expr {round($y * $um)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on %s from %s, beside leaf %s %.1f um away" [$sram getName] [$net getName] \
-    [$parent getName] [[$best getInst] getName] $nearest]
+  foreach entry $entries {
+    [lindex $entry 0] connect $input
+  }
+  puts [format "cts: %s on %s through %d buffers from %s, %.1f um away" [$sram getName] [$input getName] \
+    $cts(sram_stages) [$parent getName] $nearest]
 }
 
 # port budgets and clocks follow the built tree from here on

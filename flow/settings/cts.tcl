@@ -15,5 +15,4 @@ set cts(setup_margin) 0
 set cts(hold_margin) 10
 set cts(sram_buffer) BUFx8_ASAP7_75t_L
 set cts(sram_buffer_offset) 3.0
-set cts(sram_reach) 15.0
-set cts(sram_levels) 1
+set cts(sram_stages) 2
