@@ -872,8 +872,10 @@ those long leaves, so a load of a delay buffer is moved ahead of the buffer
 wherever every register below it still arrives no more than 5 ps before the
 latest register that has no delay buffer above it.
 
-The SRAM clock pins are kept off the builder's tree and get a buffer of their
-own, fed from the net above the nearest register leaf. Clock nets are kept
+The SRAM clock pins are kept off the builder's tree. Each SRAM gets two
+buffers of its own beside its clock pin, fed from the nearest net of the
+ungated tree that feeds clock gates, which brings the SRAM close to the depth
+of the gated registers around it. Clock nets are kept
 from every timing repair. The tree's insertion delay must stay within 350 ps
 to match the DMA engine and the neighbouring slices.
 
