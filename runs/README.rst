@@ -72,6 +72,17 @@ and the DRC count from detailed routing.
      - 21,567 with macros
      - see route.rst
 
+   * - C3 gated miss control, tree corrections, shift hold
+     - 5252103 (flow 722039c)
+     - clock tree, shift-mode hold, global route, detailed route, GDS, sign-off (setup -0.19 ps, hold at FF -14.6 ps)
+     - -26.1 after the tree, -31.5 after global route
+     - -277.9, -919.3
+     - met at SS and FF (+9.9 and +9.1 ps, global-route parasitics); shift stage +10.3 and +10.0 ps
+     - 0
+     - 14,721 after the first pass, 3 after six
+     - 21,605 with macros
+     - see route_c3.rst
+
 Cell counts include the seven macros at synthesis and exclude taps after
 placement.
 
@@ -83,3 +94,4 @@ Records
 * `First clock tree and global route <clock_tree.rst>`_ (C1)
 * `Clock-tree trials <clock_tree_trials.rst>`_ (builder settings, own trunk, rebalancing, gates at the root)
 * `Clock tree, global route and detailed route <route.rst>`_ (C2)
+* `Gated miss control, tree corrections and shift-mode hold <route_c3.rst>`_ (C3)

@@ -9,35 +9,38 @@ block on a second, asynchronous clock. The block is implemented flat on ASAP7
 at 850 MHz (SS, 0.63 V, 100 C) with seven SRAM macros and about 50,000 placed
 standard cells, using the project's own Yosys and OpenROAD Tcl flow.
 
-The design is not signed off. It has been taken at full size to a routed
-layout and GDS (run C2, 37 router violations left) and through a first whole
-`signoff run`, whose misses stand in signoff/pending. That run had not ended
-when the last commit was made, so DRC and its last checks are unread.
+The design is not signed off. Run C3 took it at full size to a routed layout
+and GDS with three router violations left, and a whole `signoff run` of that
+layout ends SIGNOFF OPEN: every check that fails stands in signoff/pending.
+The misses are small (setup -0.19 ps at one endpoint, hold -13 to -15 ps at
+the stream inputs at FF, eight data slews 4% over, one clock pin 7 ps over its
+slew limit, one spacing fault), apart from the core clock's insertion delay,
+373.3 ps against the 350 ps cap.
 
 ![Routed layout](runs/route_layout.png)
 
 ## Targets and results
 
-Figures come from the RTL of commit ee8717f and the flow of commit 606e5aa
-(runs P1 to C2 in runs/README.rst), unless the row says otherwise. Later
-commits change only the detailed-route and final stages, the documents and
-the records. "Not
-measured" means that no run has reached the stage that gives the figure.
+Figures come from run C3: the RTL of commit 5252103 and the flow of commit
+722039c (runs/README.rst, runs/route_c3.rst), and the sign-off run of that
+layout, whose figures are recorded in runs/signoff.csv (sign-off
+configuration of commit 1a3016a). Later commits change only the records,
+the documents and the pending list.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at 850 MHz, SS, with OCV | slack >= 0 | -26.4 ps, 54 endpoints, on the routed layout with extracted parasitics (sign-off); -50.3 ps at global route; missed | C2, sign-off run of 7807893 |
-| Hold at SS and FF | slack >= 0 | func: -8.8 ps at FF (26 endpoints into SRAM write data); shift: -178 ps on bridge paths; missed | same run |
-| Hit throughput | 100% of one row per 16/LANES cycles | 100.0% | bench `hits`, landing test of 81707ad |
+| Setup at 850 MHz, SS, with OCV | slack >= 0 | -0.19 ps at 1 of 18,084 endpoints (sign-off, extracted parasitics); missed | C3, sign-off run |
+| Hold at SS and FF | slack >= 0 | met at SS; at FF -13.2 ps in func (22 endpoints) and -14.6 ps in shift (28), stream inputs into the skid registers; missed | same run |
+| Hit throughput | 100% of one row per 16/LANES cycles | 100.0% | bench `hits`, same run |
 | Sustained workload (90% hits, fills after 200 cycles) | >= 80% | 91.4% | bench `workload`, same run |
-| SLVT share of cells | <= 35% | 0% of 61,727 cells on the routed layout (own script) | C2 |
-| Core clock insertion delay | <= 350 ps | 358.5 ps at SS on the routed layout (own script); missed | C2, runs/clock_tree_trials.rst |
-| Idle standard-cell power against full load | <= 15% | 16.6% estimated after the tree (TT, placement parasitics, 78% of pins annotated); missed | runs/clock_tree_trials.rst |
-| Static IR drop per rail | <= 3% | passed (sign-off ir check, feed points at 50 um per rail) | sign-off run of 7807893 |
-| Utilization at the floorplan, 4:3 outline | 54% | 53.92%, core 219.672 x 164.970 um | C2 floorplan |
-| Placed standard cells | about 50,000 | 49,946 at LANES = 4 | P1 |
-| Scan | 16 balanced chains | 16 chains of 514 to 515 flip-flops, shifted intact through every chain of the final netlist (own script); four-state reset check passes on it | floorplan check, scan shift script |
-| Bench coverage | 90% lines and branches | 100% of lines and branches, five exclusions with reasons | landing test of 81707ad |
+| SLVT share of cells | <= 35% | 0% of 61,995 cells (own script) | C3 |
+| Core clock insertion delay | <= 350 ps | 373.3 ps at SS, latest sink misses/entry[6].row[3], mean 297.1 ps (own script); missed | C3 |
+| Idle standard-cell power against full load | <= 15% | 13.96% (idle 1.447 mW, load 10.369 mW, TT, extracted parasitics, gate-level activity with 99.2% of pins annotated; own script) | C3 |
+| Static IR drop per rail | <= 3% | 2.90% (20.3 mV) on the worst rail, passed (sign-off ir check, feed points at 50 um per rail) | C3, sign-off run |
+| Utilization at the floorplan, 4:3 outline | 54% | 53.90%, core 219.672 x 164.970 um, fixed at RTL freeze | C3 floorplan |
+| Placed standard cells | about 50,000 | 48,522 at synthesis, 61,995 placed with repair and clock buffers, at LANES = 4 | C3 |
+| Scan | 16 balanced chains | 16 chains of 514 to 515 flip-flops (8,239), shifted intact through every chain of the final netlist (own script); four-state reset check passes on it | C3 |
+| Bench coverage | 90% lines and branches | 100% of lines and branches, five exclusions with reasons | same run |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 caught | same run |
 
 ## What is closed and what is open
@@ -46,45 +49,48 @@ Closed: the specification, interface and integration documents with the
 review table; the bit-exact reference model and the two Murphi models; the full
 RTL at LANES = 4, chosen from the trial synthesis (runs/trial_synthesis.rst);
 the self-checking testbench with coverage of 100% and the mutant bars met;
-constraints for `func` and `shift`; the flow through synthesis, floorplan,
-taps, power grid, scan swap, global placement, scan stitching, repair,
-legalization, clock tree and global route; the early sign-off run and the
+constraints for `func` and `shift`; the flow from synthesis to GDS (floorplan
+at the frozen outline, taps, power grid, scan swap, global placement, scan
+stitching, repair, clock tree with two corrections, shift-mode hold repair,
+global and detailed route, fill, extraction); the hand-off views (GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF, SDC); the early sign-off run and the
 floorplan and scan check on the placed database; the project's own checks
-(scan shift through every chain, a four-state reset simulation in Icarus,
-SLVT share, insertion delay, idle-to-load power) and the hand-off view
-targets, each shown failing once on a bad input and run on development
-databases.
+(scan shift through every chain, four-state reset, SLVT share, insertion
+delay, idle-to-load power, floorplan rules on the final database), each shown
+failing once on a bad input.
 
-RTL freeze is declared at commit ee8717f. Later RTL changes need a reason
-from a report, a review or a failing test. The outline at freeze is a core of
-219.672 x 164.970 um (die 221.832 x 166.590 um). The floorplan script still
-derives the outline from the 54% utilization, which gives this outline for the
-frozen RTL; it is not yet written into the floorplan settings.
+In C3's sign-off run lock, size, structure, design, bench, crossings,
+coverage, mutants, equivalence, placement, grid, LVS, parasitics, corners,
+power, gate-level simulation, IR drop, constraints, exceptions, SDC, macros
+and DRC pass. Of the own checks, all pass but insertion delay.
+
+RTL freeze was declared at commit ee8717f, with a core of 219.672 x 164.970 um
+(die 221.832 x 166.590 um), and the floorplan now holds that outline. One RTL
+change followed, with its reason from the idle power report: the miss
+control's free list, candidates, counts, request link, miss-buffer port and
+write-back pointers went behind clock gates (5252103), which took idle power
+from 16.07% to 13.96% of load.
 
 Open:
 
-- Setup misses by 50.3 ps after global route. The worst paths are skew
-  between gated branches that the tree builder balanced with different
-  delay-buffer chains (about 90 ps between the lane groups' forwarding and
-  stage registers), and the AHB address decode into a clock gate of the
-  bridge, whose input budget is taken from the registers' mean clock arrival.
-- The core insertion delay reaches 388 ps at SS after global route. Trials of
-  the builder's settings, an own trunk, rebalancing of the gates and gates at
-  the root all left the longest branch between 350 and 436 ps, because it is
-  set by the builder's subtrees below the clock gates
+- Insertion delay is 373.3 ps at SS. The latest sinks are the miss-table
+  entries, with three of the builder's delay buffers (90 ps) above their
+  gates and a 58 ps leaf stage below. The flow's trim of the padding judges it
+  with placement parasitics, where these entries were not the latest sinks
+  (runs/route_c3.rst). Earlier trials of the builder's settings, an own trunk
+  and gates at the root left the longest branch between 350 and 436 ps
   (runs/clock_tree_trials.rst).
-- Idle power is estimated at 16.0 to 16.6% of full load. About 390 flip-flops
-  have no clock gate (the miss control's free list and its candidate and
-  request registers alone hold about 180 of them).
-- The first whole sign-off run of the routed layout passed lock, size,
-  design, bench, coverage, grid, placement, equivalence, parasitics, corners,
-  power, macros, IR drop, exceptions, constraints, SDC and gate-level
-  simulation, and failed structure (allow lists), crossings (entries
-  missing), electrical (four slews), slack, clock slew (128 ps against 60 ps
-  at 83 pins) and routing and LVS (the M5 power straps reach the die edge and
-  short the north M5 pins); DRC and the last checks were not read. The router left 37 violations. The
-  hand-off views were written from the routed database; the idle-to-load
-  check has not run on the final netlist.
+- Hold at FF misses by 13 to 15 ps on the stream inputs into the skid
+  registers. The skid leaves are clocked 50 ps after the register that the
+  input budget refers to, and the flow, which loads both corners in one
+  session, read +1.8 ps there.
+- Setup misses by 0.19 ps at one endpoint. Eight skid data inputs have 332 ps
+  of slew against 320 ps, one clock pin 67 ps against 60 ps at TT, and the
+  router left one spacing fault at the pins of rows/h3.memory.
+- A post-route ECO stage was written and tried on a copy of the routed
+  database. The router then re-routed every region on top of the existing
+  wires (746,917 violations half-way through its first pass), with or without
+  the untouched nets' guides, so no ECO stage is part of the flow.
 - Mutants that survive: the stream-against-promote compare, which cannot act
   at LANES = 4 because a promote leaves L1 before the next stream grant, the
   reset of the refused-promote flag (a promote is never refused at
@@ -95,10 +101,9 @@ Open:
 - The idle bench run is not in design.json, which already holds the twelve
   runs that the sign-off tool accepts, so sign-off does not run it; the
   activity target of make does.
-- flow/settings/route.tcl still holds two settings that no stage reads any
-  more (the old pass limit and fill list, now in the detailed-route and final
-  settings). Editing that file would change the stamps of the clock-tree and
-  global-route stages, so it waits for the next run from the clock tree.
+- A seed sweep of the bench (1 to 100 for the core-reset test, 1 to 20 for
+  the others) found two faults of the core-reset test itself, now fixed
+  (afc5000). Sign-off runs the bench at one seed.
 - The lane groups are larger than the plan's estimate (about 11,000 cells each
   at LANES = 4), and the miss control is 13,852 cells against the plan's 3,500.
 
