@@ -225,3 +225,25 @@ existing wires, 746,917 violations half-way through its first pass. With the
 guides of the 62,566 untouched nets cleared, it read 7,190 guides instead of
 593,127 and still reached the same count at the same speed. The stage is not
 part of the flow.
+
+A trial on C3's clock-tree database repeated the trim with global-route
+parasitics, in a copy of the global-route stage (the clock nets' dont_touch
+lifted for the moves, the moves inside an incremental global route). It moved
+7 loads and removed 2 of 58 delay buffers, among them the leaf that feeds the
+entry gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, before repair
+     - C3
+     - trim repeated at global route
+   * - Latest core sink at SS (ps)
+     - 431.4, misses/entry[6].row[3]
+     - 403.3, the same register
+   * - WNS, TNS at SS (ps)
+     - -170.2, -66,538.5
+     - -170.2, -44,347.5
+
+The stage then stopped in repair_design with ``[ERROR EST-0104] inconsistent
+parasitics state``, so the trial is not part of the flow and was not routed.

@@ -76,8 +76,9 @@ Open:
 - Insertion delay is 373.3 ps at SS. The latest sinks are the miss-table
   entries, with three of the builder's delay buffers (90 ps) above their
   gates and a 58 ps leaf stage below. The flow's trim of the padding judges it
-  with placement parasitics, where these entries were not the latest sinks
-  (runs/route_c3.rst). Earlier trials of the builder's settings, an own trunk
+  with placement parasitics, where these entries were not the latest sinks;
+  repeated at global route in a trial it took the latest sink there from
+  431.4 to 403.3 ps, but the stage then stopped in repair (runs/route_c3.rst). Earlier trials of the builder's settings, an own trunk
   and gates at the root left the longest branch between 350 and 436 ps
   (runs/clock_tree_trials.rst).
 - Hold at FF misses by 13 to 15 ps on the stream inputs into the skid
