@@ -720,6 +720,13 @@ flow repairs hold for this mode in a stage of its own after the clock tree,
 with the scan enable left free, because a clock gate whose test enable is held
 at 1 passes no edge in the flow's timer.
 
+Port budgets count from the register nearest the mean clock arrival. In a
+session with both corners that register is chosen for the two together, and
+at FF it stood 16 ps after the FF mean, so input hold read 16 ps better in the
+flow than in sign-off, where each corner is timed alone. The shift-mode stage
+and a functional stage after it therefore repair hold with the FF corner
+alone.
+
 Floorplan
 ---------
 
@@ -859,18 +866,28 @@ edge and clocks only the AHB slave, the fabric side of the bridge and the
 synchronizers on that side. Both trees are built by the flow's clock-tree
 builder from LVT buffers (BUFx4, BUFx8 and BUFx12f), with leaf clusters of 20
 sinks within 25 um and a buffer at least every 80 um. The root buffer of each
-tree is placed at its pin. Trunk nets are routed on M5 to M7, and leaf nets on
-the signal layers. The builder places each clock gate beside its registers
+tree is placed at its pin. Trunk nets are routed on M5 to M7. Global routing
+keeps those layers only for clock nets that feed no register, so leaf nets run
+on the signal layers, mostly M2 and M3. The builder places each clock gate beside its registers
 and hangs it on a leaf of the root tree, and it pads the shorter branches
 with delay buffers to the deepest gated branch.
 
 Two corrections follow the builder. Below 200 sinks it does not cluster, and
 a leaf buffer whose spot falls on a macro is pushed to the macro's edge, far
 from its registers, so every leaf buffer more than 10 um from the centre of
-its registers is moved there. The builder also padded against the latency of
-those long leaves, so a load of a delay buffer is moved ahead of the buffer
-wherever every register below it still arrives no more than 5 ps before the
-latest register that has no delay buffer above it.
+its registers is moved there. A register more than 30 um from its leaf buffer
+would still end a long leaf wire on M2 and M3, so it gets a BUFx4 of its own
+beside it, fed from the net that feeds its leaf buffer, which then carries the
+long wire on the clock layers.
+
+The builder also padded against the latency of the long leaves, which put the
+padded branches up to 80 ps after the latest register that has no delay buffer
+above it (the natural latency). A load of a delay buffer is therefore moved
+ahead of the buffer wherever every register below it still arrives no more
+than 5 ps before the natural latency, or wherever its latest register arrives
+more than 10 ps after the natural latency and its earliest stays at or after
+the earliest register of the tree. The arrivals are timed again after each of
+four passes.
 
 The SRAM clock pins are kept off the builder's tree. Each SRAM gets two
 buffers of its own beside its clock pin, fed from the nearest net of the

@@ -105,6 +105,62 @@ proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $um}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $um}]]
 }
 
+# a register far from its leaf buffer sits at the end of a long leaf wire, and global route keeps only
+# the upper clock layers for nets that feed no register, so that wire runs on M2 and M3 (up to 57 ps
+# of leaf stage and 67 ps of clock slew at typical); such registers get a buffer of their own beside
+# them, fed from the net that feeds their leaf buffer, so that the long wire feeds only buffers
+set db [ord::get_db]
+set reach_buffer [$db findMaster $cts(reach_buffer)]
+set reached 0
+set reach_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $sinks]} continue
+  set leaf [$driver getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} continue
+  set parent [[$leaf findITerm A] getNet]
+  if {$parent eq "NULL"} continue
+  lassign [center [$leaf getBBox]] dx dy
+  set far {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x / $um - $dx) + abs($y / $um - $dy) > $cts(leaf_reach)} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far] || [llength $far] == [llength $sinks]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set buffer [odb::dbInst_create $block $reach_buffer clkbuf_reach_$reached]
+  set output [odb::dbNet_create $block clknet_reach_$reached]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  incr reached
+  incr reach_sinks [llength $far]
+}
+puts "cts: $reach_sinks registers beyond $cts(leaf_reach) um of their leaf buffer moved to $reached buffers of their own"
+
 # each sram gets buffers of its own beside its clock pins, fed from the nearest net that feeds clock
 # gates, so that it sits near the depth of the gated registers; once the miss control was gated, the
 # ungated register tree kept too few leaves to reach the srams
@@ -207,31 +263,41 @@ proc sinks_below {net} {
 }
 
 # the builder balances against its own estimate of the leaves it built, and once those leaves moved to
-# their registers the padded branches ended up to 50 ps after the latest unpadded register; a load of a
-# delay buffer moves to the buffer's input where every register below it stays at or after that register
-sta::worst_slack_cmd max
-set latency [dict create]
-foreach pin [sinks_below [[$block findBTerm clk] getNet]] {
-  set time [late_arrival [get_pins $pin]]
-  if {$time ne ""} {
-    dict set latency $pin $time
+# their registers the padded branches ended up to 50 ps after the latest unpadded register (the natural
+# latency); a load of a delay buffer moves to the buffer's input where every register below it stays at
+# or after that register, or where its latest register lies more than trim_cap past it and its earliest
+# stays at or after the tree's earliest register; arrivals are timed again after each pass
+proc measure_tree {} {
+  global block
+  sta::worst_slack_cmd max
+  set latency [dict create]
+  foreach pin [sinks_below [[$block findBTerm clk] getNet]] {
+    set time [late_arrival [get_pins $pin]]
+    if {$time ne ""} {
+      dict set latency $pin $time
+    }
   }
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {![string match *delaybuf_*_core_clk [$inst getName]]} continue
+    set input_time [late_arrival [get_pins -quiet [$inst getName]/A]]
+    set output_time [late_arrival [get_pins -quiet [$inst getName]/Y]]
+    if {$input_time eq "" || $output_time eq ""} {
+      puts "cts: no core clock arrival at [$inst getName]"
+      continue
+    }
+    lappend delays [list [$inst getName] [llength [sinks_below [[$inst findITerm Y] getNet]]] \
+      [expr {$output_time - $input_time}]]
+  }
+  return [list $latency $delays]
 }
+
+lassign [measure_tree] latency delays
 set padded [dict create]
-set delays {}
-foreach inst [$block getInsts] {
-  if {![string match *delaybuf_*_core_clk [$inst getName]]} continue
-  set below [sinks_below [[$inst findITerm Y] getNet]]
-  foreach pin $below {
+foreach entry $delays {
+  foreach pin [sinks_below [[[$block findInst [lindex $entry 0]] findITerm Y] getNet]] {
     dict set padded $pin 1
   }
-  set input_time [late_arrival [get_pins -quiet [$inst getName]/A]]
-  set output_time [late_arrival [get_pins -quiet [$inst getName]/Y]]
-  if {$input_time eq "" || $output_time eq ""} {
-    puts "cts: no core clock arrival at [$inst getName]"
-    continue
-  }
-  lappend delays [list [$inst getName] [llength $below] [expr {$output_time - $input_time}]]
 }
 set natural 0.0
 dict for {pin time} $latency {
@@ -239,6 +305,10 @@ dict for {pin time} $latency {
     set natural $time
   }
 }
+set floor [tcl::mathfunc::min {*}[dict values $latency]]
+set before [tcl::mathfunc::max {*}[dict values $latency]]
+puts [format "cts: before the trim, registers from %.1f to %.1f ps, latest unpadded register at %.1f ps, %d delay buffers" \
+  $floor $before $natural [llength $delays]]
 
 # registers below one load of a clock net
 proc load_sinks {iterm} {
@@ -254,6 +324,7 @@ proc load_sinks {iterm} {
 
 set moved_loads 0
 set removed 0
+set initial [llength $delays]
 for {set pass 0} {$pass < $cts(trim_passes)} {incr pass} {
   set changed 0
   foreach entry [lsort -integer -decreasing -index 1 $delays] {
@@ -271,8 +342,12 @@ for {set pass 0} {$pass < $cts(trim_passes)} {incr pass} {
         }
       }
       if {![llength $below]} continue
-      set earliest [tcl::mathfunc::min {*}[lmap pin $below {dict get $latency $pin}]]
-      if {$earliest - $delay < $natural - $cts(trim_tolerance)} continue
+      set times [lmap pin $below {dict get $latency $pin}]
+      set earliest [tcl::mathfunc::min {*}$times]
+      set latest [tcl::mathfunc::max {*}$times]
+      set balanced [expr {$earliest - $delay >= $natural - $cts(trim_tolerance)}]
+      set late [expr {$latest > $natural + $cts(trim_cap) && $earliest - $delay >= $floor}]
+      if {!$balanced && !$late} continue
       $iterm disconnect
       $iterm connect $input
       foreach pin $below {
@@ -288,9 +363,13 @@ for {set pass 0} {$pass < $cts(trim_passes)} {incr pass} {
     }
   }
   if {!$changed} break
+  estimate_parasitics -placement
+  lassign [measure_tree] latency delays
+  puts [format "cts: trim pass %d, registers from %.1f to %.1f ps" $pass \
+    [tcl::mathfunc::min {*}[dict values $latency]] [tcl::mathfunc::max {*}[dict values $latency]]]
 }
-puts [format "cts: %d loads moved ahead of their delay buffer, %d of %d delay buffers removed, latest unpadded register at %.1f ps" \
-  $moved_loads $removed [llength $delays] $natural]
+puts [format "cts: %d loads moved ahead of their delay buffer, %d of %d delay buffers removed, latest register %.1f ps, was %.1f" \
+  $moved_loads $removed $initial [tcl::mathfunc::max {*}[dict values $latency]] $before]
 estimate_parasitics -placement
 report_stage cts_before_repair
 

@@ -90,10 +90,11 @@ FLOW_LEFS := $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef $(FLOW_KIT)/lef/asap7sc7p5
   $(FLOW_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_KIT)/lef/fakeram7_256x256.lef $(FLOW_KIT)/lef/fakeram7_64x256.lef \
   $(FLOW_KIT)/lef/fakeregfile_128x64.lef
 
-.PHONY: cts shift grt route final gds insertion_delay
+.PHONY: cts shift fast grt route final gds insertion_delay
 
 cts: $(FLOW_BUILD)/4_cts.odb
 shift: $(FLOW_BUILD)/4_2_shift.odb
+fast: $(FLOW_BUILD)/4_3_fast.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 final: $(FLOW_BUILD)/6_final.odb
@@ -110,7 +111,12 @@ $(FLOW_BUILD)/4_2_shift.hash: $(FLOW_BUILD)/4_cts.odb flow/shift.tcl $(FLOW_COMM
 $(FLOW_BUILD)/4_2_shift.odb: $(FLOW_BUILD)/4_2_shift.hash
 	$(call flow_run,$(OPENROAD),flow/shift.tcl,$(FLOW_BUILD)/4_2_shift.log)
 
-$(FLOW_BUILD)/5_1_grt.hash: $(FLOW_BUILD)/4_2_shift.odb flow/grt.tcl $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SETTINGS)/synth.tcl $(FLOW_SETTINGS)/place.tcl $(FLOW_SDC) flow_force
+$(FLOW_BUILD)/4_3_fast.hash: $(FLOW_BUILD)/4_2_shift.odb flow/hold_fast.tcl $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SETTINGS)/synth.tcl $(FLOW_SETTINGS)/place.tcl $(FLOW_SDC) flow_force
+	$(call flow_stamp)
+$(FLOW_BUILD)/4_3_fast.odb: $(FLOW_BUILD)/4_3_fast.hash
+	$(call flow_run,$(OPENROAD),flow/hold_fast.tcl,$(FLOW_BUILD)/4_3_fast.log)
+
+$(FLOW_BUILD)/5_1_grt.hash: $(FLOW_BUILD)/4_3_fast.odb flow/grt.tcl $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SETTINGS)/synth.tcl $(FLOW_SETTINGS)/place.tcl $(FLOW_SDC) flow_force
 	$(call flow_stamp)
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.hash
 	$(call flow_run,$(OPENROAD),flow/grt.tcl,$(FLOW_BUILD)/5_1_grt.log)

@@ -1,5 +1,5 @@
 source flow/load_corners.tcl
-read_db $build/4_2_shift.odb
+read_db $build/4_3_fast.odb
 set ::clock_tree_built 1
 read_timing
 
@@ -16,7 +16,7 @@ global_route -congestion_iterations $route(congestion_iterations) \
 estimate_parasitics -global_routing
 report_stage grt_before_repair
 protect_clock_nets
-# four slews that global route put under the limit came out 2% over it once extracted, so repair keeps a margin
+# slews that global route put under the limit came out up to 4% over it once extracted, so repair keeps a margin
 repair_design -slew_margin $route(slew_margin) -cap_margin $route(slew_margin)
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns $route(setup_share) -skip_last_gasp
 repair_timing -hold -hold_margin $cts(hold_margin)

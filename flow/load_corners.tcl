@@ -7,6 +7,11 @@ set reports $build/reports
 file mkdir $reports
 set_thread_count $threads
 
+# a stage that judges one corner alone names it in ::only_corner before sourcing this file
+if {[info exists ::only_corner]} {
+  set corners [dict filter $corners key $::only_corner]
+}
+
 # the kit holds a second release of the fast RVT simple cells, whose arcs differ from the slow
 # set, so each group is read once, in its older release
 define_corners {*}[dict keys $corners]
@@ -30,11 +35,11 @@ proc read_timing {{sdc ""}} {
 }
 
 proc report_stage {stage} {
-  global reports
+  global reports corners
   set summary $reports/${stage}_summary.txt
   tee -file $summary -quiet {report_worst_slack -max -digits 1}
   tee -file $summary -append -quiet {report_tns -max -digits 1}
-  foreach corner {slow fast} {
+  foreach corner [dict keys $corners] {
     set line [format "hold %s: " $corner]
     set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -sort_by_slack]
     append line [format "worst %.1f" [get_property [lindex $paths 0] slack]]
@@ -48,11 +53,13 @@ proc report_stage {stage} {
     exec echo [format "%s, tns %.1f, %d endpoints" $line $total $fails] >> $summary
   }
   tee -file $summary -append -quiet {report_design_area}
-  report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+  set slow [expr {[dict exists $corners slow] ? "slow" : [lindex [dict keys $corners] 0]}]
+  set fast [expr {[dict exists $corners fast] ? "fast" : [lindex [dict keys $corners] 0]}]
+  report_checks -path_delay max -scenes $slow -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup.txt
-  report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+  report_checks -path_delay min -scenes $fast -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $reports/${stage}_hold.txt
-  foreach corner {slow fast} {
+  foreach corner [dict keys $corners] {
     report_clock_latency -scenes $corner -digits 1 > $reports/${stage}_latency_$corner.txt
     report_clock_skew -setup -scenes $corner -digits 1 > $reports/${stage}_skew_$corner.txt
   }

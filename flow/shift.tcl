@@ -1,3 +1,6 @@
+# hold alone is repaired here, at the fast corner alone, since port budgets count from a register
+# that a two-corner session chooses for both corners together
+set ::only_corner fast
 source flow/load_corners.tcl
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
