@@ -881,7 +881,7 @@ beside it, fed from the net that feeds its leaf buffer, which then carries the
 long wire on the clock layers.
 
 The builder also padded against the latency of the long leaves, which put the
-padded branches up to 80 ps after the latest register that has no delay buffer
+padded branches up to 77 ps after the latest register that has no delay buffer
 above it (the natural latency). A load of a delay buffer is therefore moved
 ahead of the buffer wherever every register below it still arrives no more
 than 5 ps before the natural latency, or wherever its latest register arrives

@@ -82,6 +82,16 @@ and the DRC count from detailed routing.
      - 14,721 after the first pass, 3 after six
      - 21,605 with macros
      - see route_c3.rst
+   * - C4 trimmed padding, leaf reach, hold at FF alone
+     - 5252103 (flow b998331)
+     - clock tree, shift and functional hold at FF alone, global route, detailed route, GDS, sign-off (setup +1.4 ps, hold +3.0 ps, insertion delay 336.4 ps, one routing fault)
+     - -1.9 after the tree, -20.4 after global route
+     - -3.5, -48.3
+     - met at SS after the tree; at FF +6.2 after the tree, -2.9 at one stream input after global route with both corners loaded
+     - 0
+     - 14,470 after the first pass, 3 after ten
+     - 21,548 with macros
+     - see route_c4.rst
 
 Cell counts include the seven macros at synthesis and exclude taps after
 placement.
@@ -95,3 +105,4 @@ Records
 * `Clock-tree trials <clock_tree_trials.rst>`_ (builder settings, own trunk, rebalancing, gates at the root)
 * `Clock tree, global route and detailed route <route.rst>`_ (C2)
 * `Gated miss control, tree corrections and shift-mode hold <route_c3.rst>`_ (C3)
+* `Trimmed padding, leaf reach and hold at FF alone <route_c4.rst>`_ (C4)

@@ -9,37 +9,37 @@ block on a second, asynchronous clock. The block is implemented flat on ASAP7
 at 850 MHz (SS, 0.63 V, 100 C) with seven SRAM macros and about 50,000 placed
 standard cells, using the project's own Yosys and OpenROAD Tcl flow.
 
-The design is not signed off. Run C3 took it at full size to a routed layout
-and GDS with three router violations left, and a whole `signoff run` of that
-layout ends SIGNOFF OPEN: every check that fails stands in signoff/pending.
-The misses are small (setup -0.19 ps at one endpoint, hold -13 to -15 ps at
-the stream inputs at FF, eight data slews 4% over, one clock pin 7 ps over its
-slew limit, one spacing fault), apart from the core clock's insertion delay,
-373.3 ps against the 350 ps cap.
+The design is not signed off. Run C4 took it at full size to a routed layout
+and GDS, and a whole `signoff run` of that layout ends SIGNOFF OPEN on one
+item: the router left one M4 spacing fault at the pins of rows/h3.memory,
+which stands in signoff/pending. Setup, hold, slews, clocks, IR drop, DRC and
+LVS pass, and so do the project's own checks, the core clock's insertion
+delay among them (336.4 ps at SS against 350 ps).
 
 ![Routed layout](runs/route_layout.png)
 
 ## Targets and results
 
-Figures come from run C3: the RTL of commit 5252103 and the flow of commit
-722039c (runs/README.rst, runs/route_c3.rst), and the sign-off run of that
-layout, whose figures are recorded in runs/signoff.csv (sign-off
-configuration of commit 1a3016a). Later commits change only the records,
-the documents and the pending list.
+Figures come from run C4: the RTL of commit 5252103 and the flow of commit
+b998331 (runs/README.rst, runs/route_c4.rst), and the sign-off run of that
+layout with the pending list of this commit, whose figures are recorded in
+runs/signoff.csv. Later commits change only the records and the documents.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at 850 MHz, SS, with OCV | slack >= 0 | -0.19 ps at 1 of 18,084 endpoints (sign-off, extracted parasitics); missed | C3, sign-off run |
-| Hold at SS and FF | slack >= 0 | met at SS; at FF -13.2 ps in func (22 endpoints) and -14.6 ps in shift (28), stream inputs into the skid registers; missed | same run |
+| Setup at 850 MHz, SS, with OCV | slack >= 0 | +1.4 ps (sign-off, extracted parasitics) | C4, sign-off run |
+| Hold at SS, TT and FF | slack >= 0 | +5.8 ps at SS, +3.0 ps at TT, +3.3 ps at FF, in func and shift | same run |
 | Hit throughput | 100% of one row per 16/LANES cycles | 100.0% | bench `hits`, same run |
 | Sustained workload (90% hits, fills after 200 cycles) | >= 80% | 91.4% | bench `workload`, same run |
-| SLVT share of cells | <= 35% | 0% of 61,995 cells (own script) | C3 |
-| Core clock insertion delay | <= 350 ps | 373.3 ps at SS, latest sink misses/entry[6].row[3], mean 297.1 ps (own script); missed | C3 |
-| Idle standard-cell power against full load | <= 15% | 13.96% (idle 1.447 mW, load 10.369 mW, TT, extracted parasitics, gate-level activity with 99.2% of pins annotated; own script) | C3 |
-| Static IR drop per rail | <= 3% | 2.90% (20.3 mV) on the worst rail, passed (sign-off ir check, feed points at 50 um per rail) | C3, sign-off run |
-| Utilization at the floorplan, 4:3 outline | 54% | 53.90%, core 219.672 x 164.970 um, fixed at RTL freeze | C3 floorplan |
-| Placed standard cells | about 50,000 | 48,522 at synthesis, 61,995 placed with repair and clock buffers, at LANES = 4 | C3 |
-| Scan | 16 balanced chains | 16 chains of 514 to 515 flip-flops (8,239), shifted intact through every chain of the final netlist (own script); four-state reset check passes on it | C3 |
+| SLVT share of cells | <= 35% | 0% of 61,177 cells (own script) | C4 |
+| Core clock insertion delay | <= 350 ps | 336.4 ps at SS, 264.1 ps at TT, 224.8 ps at FF, latest sink writebacks/used_q[0], mean 285.0 ps at SS (own script) | C4 |
+| Idle standard-cell power against full load | <= 15% | 13.94% (idle 1.439 mW, TT, extracted parasitics, gate-level activity with 99.2% of pins annotated; own script) | C4 |
+| Static IR drop per rail | <= 3% | 2.90% (20.3 mV) on the worst rail (sign-off ir check, feed points at 50 um per rail) | C4, sign-off run |
+| Clock-pin slew at TT | <= 60 ps | 51.4 ps at worst (sign-off clocks check) | C4, sign-off run |
+| Utilization at the floorplan, 4:3 outline | 54% | 53.90%, core 219.672 x 164.970 um, fixed at RTL freeze | C4 floorplan |
+| Placed standard cells | about 50,000 | 48,522 at synthesis, 61,177 placed with repair and clock buffers, at LANES = 4 | C4 |
+| Scan | 16 balanced chains | 16 chains of 514 to 515 flip-flops (8,239), shifted intact through every chain of the final netlist (own script); four-state reset check passes on it | C4 |
+| Routing | no fault | one M4 spacing fault (m0_rd_data[0] against the pin obstruction of rows/h3.memory); open | C4, sign-off run |
 | Bench coverage | 90% lines and branches | 100% of lines and branches, five exclusions with reasons | same run |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 caught | same run |
 
@@ -51,18 +51,20 @@ RTL at LANES = 4, chosen from the trial synthesis (runs/trial_synthesis.rst);
 the self-checking testbench with coverage of 100% and the mutant bars met;
 constraints for `func` and `shift`; the flow from synthesis to GDS (floorplan
 at the frozen outline, taps, power grid, scan swap, global placement, scan
-stitching, repair, clock tree with two corrections, shift-mode hold repair,
-global and detailed route, fill, extraction); the hand-off views (GDS, LEF,
-Liberty at SS, TT and FF, netlist, SPEF, SDC); the early sign-off run and the
-floorplan and scan check on the placed database; the project's own checks
-(scan shift through every chain, four-state reset, SLVT share, insertion
-delay, idle-to-load power, floorplan rules on the final database), each shown
-failing once on a bad input.
+stitching, repair, clock tree with its corrections, hold repair at FF alone in
+both modes, global and detailed route, fill, extraction); the hand-off views
+(GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC); the early sign-off
+run and the floorplan and scan check on the placed database; the project's own
+checks (scan shift through every chain, four-state reset, SLVT share,
+insertion delay, idle-to-load power, floorplan rules on the final database),
+each shown failing once on a bad input, and all passing on C4.
 
-In C3's sign-off run lock, size, structure, design, bench, crossings,
-coverage, mutants, equivalence, placement, grid, LVS, parasitics, corners,
-power, gate-level simulation, IR drop, constraints, exceptions, SDC, macros
-and DRC pass. Of the own checks, all pass but insertion delay.
+In C4's sign-off run every check passes but routing: lock, size, structure,
+design, bench, crossings, coverage, mutants, equivalence, placement, grid,
+electrical, parasitics, slack, corners, LVS, power, macros, constraints,
+exceptions, clocks, SDC, gate-level simulation, IR drop, DRC, RTL and goals
+(27 checks; frozen, antenna, rebuilt, levels, faults and record do not apply
+to this configuration).
 
 RTL freeze was declared at commit ee8717f, with a core of 219.672 x 164.970 um
 (die 221.832 x 166.590 um), and the floorplan now holds that outline. One RTL
@@ -73,25 +75,19 @@ from 16.07% to 13.96% of load.
 
 Open:
 
-- Insertion delay is 373.3 ps at SS. The latest sinks are the miss-table
-  entries, with three of the builder's delay buffers (90 ps) above their
-  gates and a 58 ps leaf stage below. The flow's trim of the padding judges it
-  with placement parasitics, where these entries were not the latest sinks;
-  repeated at global route in a trial it took the latest sink there from
-  431.4 to 403.3 ps, but the stage then stopped in repair (runs/route_c3.rst). Earlier trials of the builder's settings, an own trunk
-  and gates at the root left the longest branch between 350 and 436 ps
-  (runs/clock_tree_trials.rst).
-- Hold at FF misses by 13 to 15 ps on the stream inputs into the skid
-  registers. The skid leaves are clocked 50 ps after the register that the
-  input budget refers to, and the flow, which loads both corners in one
-  session, read +1.8 ps there.
-- Setup misses by 0.19 ps at one endpoint. Eight skid data inputs have 332 ps
-  of slew against 320 ps, one clock pin 67 ps against 60 ps at TT, and the
-  router left one spacing fault at the pins of rows/h3.memory.
-- A post-route ECO stage was written and tried on a copy of the routed
-  database. The router then re-routed every region on top of the existing
-  wires (746,917 violations half-way through its first pass), with or without
-  the untouched nets' guides, so no ECO stage is part of the flow.
+- One M4 spacing fault at the pins of rows/h3.memory, the same as in C3; the
+  router kept three faults from its seventh pass to its tenth, two of them at
+  the `clk` pin between two `miss_data` pins, which sign-off does not report.
+- Setup (+1.4 ps) and hold (+3.0 ps) pass with little margin.
+- A post-route ECO stage was written and tried twice on a copy of C2's routed
+  database. The router reached 746,917 violations half-way through its first
+  pass in the first trial; in the second it read none through 20% of that
+  pass and 758,723 at 30%. The cause was not found, so no ECO stage is part of
+  the flow.
+- Global routing keeps M5 to M7 only for clock nets that feed no register, so
+  leaf clock nets run on M2 and M3; the flow works round it with buffers of
+  their own for registers far from their leaf buffer, and the upper layers
+  stay almost empty (runs/route_c4.rst).
 - Mutants that survive: the stream-against-promote compare, which cannot act
   at LANES = 4 because a promote leaves L1 before the next stream grant, the
   reset of the refused-promote flag (a promote is never refused at
