@@ -28,11 +28,8 @@ clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
   -sink_clustering_max_diameter $cts(cluster_diameter)
 report_cts -out_file $reports/cts_tree.txt
 
-# below 200 sinks the builder does not cluster, and a leaf buffer whose spot falls on a macro is pushed
-# to the macro's edge, up to 100 um from its registers; such a buffer moves to its registers' centre
-set moved 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+# driver pin and register clock pins of a clock net, clock gates aside
+proc leaf_loads {net} {
   set driver ""
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -42,18 +39,31 @@ foreach net [$block getNets] {
       lappend sinks $iterm
     }
   }
-  if {$driver eq "" || [llength $sinks] < 2} continue
-  set buffer [$driver getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  return [list $driver $sinks]
+}
+
+# centre of instance pins, in database units
+proc pin_centre {iterms} {
   set sum_x 0.0
   set sum_y 0.0
-  foreach iterm $sinks {
+  foreach iterm $iterms {
     lassign [$iterm getAvgXY] found x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  set x [expr {round($sum_x / [llength $sinks])}]
-  set y [expr {round($sum_y / [llength $sinks])}]
+  return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
+}
+
+# below 200 sinks the builder does not cluster, and a leaf buffer whose spot falls on a macro is pushed
+# to the macro's edge, up to 100 um from its registers; such a buffer moves to its registers' centre
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  lassign [leaf_loads $net] driver sinks
+  if {$driver eq "" || [llength $sinks] < 2} continue
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  lassign [pin_centre $sinks] x y
   lassign [$buffer getLocation] buffer_x buffer_y
   if {abs($x - $buffer_x) + abs($y - $buffer_y) > $cts(leaf_offset) * $um} {
     $buffer setLocation $x $y
@@ -115,15 +125,7 @@ set reached 0
 set reach_sinks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lappend sinks $iterm
-    }
-  }
+  lassign [leaf_loads $net] driver sinks
   if {$driver eq "" || ![llength $sinks]} continue
   set leaf [$driver getInst]
   if {![string match BUF* [[$leaf getMaster] getName]]} continue
@@ -138,19 +140,13 @@ foreach net [$block getNets] {
     }
   }
   if {![llength $far] || [llength $far] == [llength $sinks]} continue
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $far {
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
+  lassign [pin_centre $far] x y
   set buffer [odb::dbInst_create $block $reach_buffer clkbuf_reach_$reached]
   set output [odb::dbNet_create $block clknet_reach_$reached]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $output
-  $buffer setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   foreach iterm $far {
     $iterm disconnect

@@ -10,11 +10,7 @@ read_timing
 estimate_parasitics -placement
 report_stage fast_before_repair
 
-protect_clock_nets
-repair_timing -hold -hold_margin $cts(hold_margin)
-detailed_placement
-check_placement -verbose
-global_connect
+repair_hold $cts(hold_margin)
 
 estimate_parasitics -placement
 report_stage fast

@@ -77,3 +77,12 @@ proc protect_clock_nets {} {
   }
   puts "clock nets kept from repair: $count"
 }
+
+# hold repair alone, clock nets kept, then legalization
+proc repair_hold {margin} {
+  protect_clock_nets
+  repair_timing -hold -hold_margin $margin
+  detailed_placement
+  check_placement -verbose
+  global_connect
+}

@@ -13,11 +13,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_stage shift_before_repair
 
-protect_clock_nets
-repair_timing -hold -hold_margin $cts(hold_margin)
-detailed_placement
-check_placement -verbose
-global_connect
+repair_hold $cts(hold_margin)
 
 estimate_parasitics -placement
 report_stage shift
