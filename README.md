@@ -23,7 +23,9 @@ delay among them (336.4 ps at SS against 350 ps).
 Figures come from run C4: the RTL of commit 5252103 and the flow of commit
 b998331 (runs/README.rst, runs/route_c4.rst), and the sign-off run of that
 layout with the pending list of this commit, whose figures are recorded in
-runs/signoff.csv. Later commits change only the records and the documents.
+runs/signoff.csv. Later commits change the records and the documents, and
+in 71654b6 the flow's code without changing its result: the clock-tree, shift
+hold and FF hold stages, run again from C4's placement, gave the same figures.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
