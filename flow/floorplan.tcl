@@ -84,8 +84,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# pins by interface
+# pins by interface; a single-pin slot keeps every other pin out of its keep-out
 set taken {}
+set excluded [list -exclude right:* -exclude bottom:*]
 foreach group [pin_plan $core $sizes] {
   lassign $group name patterns side low high
   set names {}
@@ -108,6 +109,8 @@ foreach group [pin_plan $core $sizes] {
       place_pin -pin_name $port -layer $floorplan(pin_layer_north) -location [list $low $height] \
         -pin_size {0.024 0.192} -force_to_die_boundary
     }
+    set edge [dict get {west left north top} $side]
+    lappend excluded -exclude $edge:[format %.3f [expr {$low - $floorplan(clock_keepout)}]]-[format %.3f [expr {$high + $floorplan(clock_keepout)}]]
   } else {
     set edge [dict get {west left north top} $side]
     set_io_pin_constraint -pin_names $names -region $edge:[format %.3f $low]-[format %.3f $high]
@@ -119,8 +122,7 @@ foreach bterm [$block getBTerms] {
     error "floorplan: port [$bterm getName] is in no pin group"
   }
 }
-place_pins -hor_layers $floorplan(pin_layer_west) -ver_layers $floorplan(pin_layer_north) \
-  -exclude right:* -exclude bottom:*
+place_pins -hor_layers $floorplan(pin_layer_west) -ver_layers $floorplan(pin_layer_north) {*}$excluded
 
 report_design_area
 write_db $build/2_1_floorplan.odb

@@ -94,6 +94,33 @@ run_check macros {
   set problems
 }
 
+# neighbouring macros at least a halo and the tracks to their edge pins apart
+run_check macro-gap {
+  set problems {}
+  set least [macro_gap_min]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [concat [list [$inst getName]] [box_um [$inst getBBox] $um]]
+    }
+  }
+  puts [format "macro gap: %d macros, least gap %.3f um" [llength $macros] $least]
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    lassign [lindex $macros $i] name a b c d
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      lassign [lindex $macros $j] other e f g h
+      # distance between the boxes along x and along y; both negative means overlap
+      set dx [expr {max($e - $c, $a - $g)}]
+      set dy [expr {max($f - $d, $b - $h)}]
+      set distance [expr {max($dx, $dy)}]
+      if {$distance < $least - 1e-3} {
+        lappend problems [format "%s and %s are %.3f um apart, less than %.3f" $name $other $distance $least]
+      }
+    }
+  }
+  set problems
+}
+
 # no standard cell within a macro's halo
 run_check keep-out {
   set problems {}
@@ -155,6 +182,19 @@ run_check pins {
         lappend problems "$port ($name) is on the [expr {$edge eq {} ? {inside} : $edge}] edge, planned $side"
       } elseif {$along < $low - 1.0 || $along > $high + 1.0} {
         lappend problems [format "%s (%s) at %.2f um along the %s edge, outside %.2f to %.2f" $port $name $along $side $low $high]
+      }
+      # no pin inside another group's span, nor within the keep-out of a single-pin slot
+      foreach other $groups {
+        lassign $other other_name other_patterns other_side other_low other_high
+        if {$other_name eq $name || $other_side ne $edge} continue
+        if {$other_low == $other_high} {
+          set other_low [expr {$other_low - $floorplan(clock_keepout)}]
+          set other_high [expr {$other_high + $floorplan(clock_keepout)}]
+        }
+        if {$along > $other_low && $along < $other_high} {
+          lappend problems [format "%s (%s) at %.2f um along the %s edge lies in the slot of %s, %.2f to %.2f" \
+            $port $name $along $edge $other_name $other_low $other_high]
+        }
       }
       foreach box [$pin getBoxes] {
         set layer [[$box getTechLayer] getName]
