@@ -778,11 +778,12 @@ Macro placement
      - Group A channel
    * - H1
      - R0
-     - x 79.25 to 112.5, y 0 to 84
+     - x 77.1 to 110.4, y 0 to 84
      - Group A channel
    * - H2
      - MY
-     - x 112.5 to 145.75, y 0 to 84, back to back with H1
+     - x 114.7 to 147.9, y 0 to 84, back to back with H1, one macro gap
+       apart
      - Group B channel
    * - H3
      - R0
@@ -790,7 +791,7 @@ Macro placement
      - Group B channel
    * - M0
      - R0
-     - Against the east edge above H3, y 84 to 130.8
+     - Against the east edge, one macro gap above H3, y 88.3 to 135.1
      - ``miss_ctrl`` in the middle of the north band
    * - T0
      - MY
@@ -802,13 +803,27 @@ Macro placement
      - ``lookup``
 
 The floorplan script finds the macros by query and computes these positions
-from the outline.
+from the outline. The table gives them on the estimated outline; the frozen
+core is 219.672 x 164.970 um.
+
+Neighbouring macros stand at least a halo and four M4 tracks apart, which is
+2.0 + 4 x 0.048 = 2.19 um. Every SRAM pin lies on M4 at the macro's edge, and
+the lowest ones lie only 0.048 um above the macro's lower edge (``rd_out[0]``
+of the 64x256 macro). A wire into such a pin needs its own track clear of the
+neighbour's M4 obstruction and a track to jog onto it, on each of the two
+facing edges. Where M0 sat directly on H3, no route to that pin could be
+legal. The gap is rounded up to 4.32 um, the grid of 2.16 um on which both
+the rows (0.27 um) and the M4 tracks (0.048 um) repeat, so that each macro's
+pins stay on tracks. H1 and H2 face each other with their pinless edges and
+keep the same gap, which costs each channel 2.16 um. The floorplan check
+fails when two macros are closer than 2.19 um.
 
 Channels
 ~~~~~~~~
 
-The four row macros take 4 x 33.25 = 133 um of the 225 um width, so each lane
-channel is (225 - 133) / 2 = 46 um wide and 84 um tall, about 3,860 um2. A
+The four row macros and the gap between H1 and H2 take 4 x 33.25 + 4.32 =
+137.3 um of the 225 um width, so each lane channel is (225 - 137.3) / 2 =
+43.8 um wide and 84 um tall, about 3,680 um2 (41.2 um on the frozen core). A
 channel holds its lane group, the half-row and eviction registers and the
 partial reduction, about 11,000 cells or 1,600 um2 before repair by estimate,
 which is about 41% of the channel. The rest is kept for the hold buffers on
@@ -838,14 +853,21 @@ Pins
      - 285
      - 0.30 um
    * - North
-     - Fill and write-back above the channels, miss near ``miss_ctrl``,
-       ``clk`` at the middle
+     - Fill and write-back above the channels, ``clk`` alone at the middle,
+       miss from 3 to 33 um east of it
      - 511
      - 0.44 um
    * - East, south
      - None
      - 0
      -
+
+Each interface's pins lie in a span of their own on their edge, and no pin
+lies inside another interface's span. ``clk`` has a slot of its own at the
+middle of the north edge with no other pin within 3 um, because a clock
+wire leaving the die between two data pins broke M5 spacing. The floorplan
+check fails when a pin lies in another group's span or in the clock's
+keep-out.
 
 Power grid
 ~~~~~~~~~~
@@ -865,10 +887,14 @@ Clock tree
 edge and clocks only the AHB slave, the fabric side of the bridge and the
 synchronizers on that side. Both trees are built by the flow's clock-tree
 builder from LVT buffers (BUFx4, BUFx8 and BUFx12f), with leaf clusters of 20
-sinks within 25 um and a buffer at least every 80 um. The root buffer of each
-tree is placed at its pin. Trunk nets are routed on M5 to M7. Global routing
-keeps those layers only for clock nets that feed no register, so leaf nets run
-on the signal layers, mostly M2 and M3. The builder places each clock gate beside its registers
+sinks within 25 um and a buffer at least every 60 um. At 80 um the branches
+of a gated subtree got no buffer between its root and its leaf buffers, so one
+BUFx12f drove a 160 um spread of leaves (95 ps for that stage at SS). The root
+buffer of each tree is placed at its pin. Trunk nets are routed on M5 to M7.
+Global routing keeps those layers only for clock nets that feed no register
+clock pin, and a net's layer range cannot be set on its own. Leaf nets are
+therefore routed on the signal layers, and the router's resistance-aware layer
+assignment takes the critical ones up to M4 to M7. The builder places each clock gate beside its registers
 and hangs it on a leaf of the root tree, and it pads the shorter branches
 with delay buffers to the deepest gated branch.
 
@@ -886,8 +912,18 @@ above it (the natural latency). A load of a delay buffer is therefore moved
 ahead of the buffer wherever every register below it still arrives no more
 than 5 ps before the natural latency, or wherever its latest register arrives
 more than 10 ps after the natural latency and its earliest stays at or after
-the earliest register of the tree. The arrivals are timed again after each of
-four passes.
+the earliest register of the tree. The trim makes one pass. Each moved load
+also loads the net above it, and on the current placement a second pass made
+the latest register later again (330.0 to 334.4 ps, and 336.3 ps after four
+passes).
+
+The builder's padding also works against setup where a padded branch launches
+into an unpadded one. The add registers of each lane group sat behind four
+delay buffers, about 95 ps after the stage registers that they feed, and
+missed setup by 31 ps after global route. A load of a delay buffer is
+therefore moved ahead of it where the registers below it launch a failing path
+and the worse of their launch and capture slacks gains at least 5 ps by the
+move, in up to three passes on the placement parasitics before repair.
 
 The SRAM clock pins are kept off the builder's tree. Each SRAM gets two
 buffers of its own beside its clock pin, fed from the nearest net of the

@@ -366,6 +366,74 @@ for {set pass 0} {$pass < $cts(trim_passes)} {incr pass} {
 }
 puts [format "cts: %d loads moved ahead of their delay buffer, %d of %d delay buffers removed, latest register %.1f ps, was %.1f" \
   $moved_loads $removed $initial [tcl::mathfunc::max {*}[dict values $latency]] $before]
+
+# useful skew: a padded branch whose registers launch failing paths while the paths that they capture
+# have room moves ahead of its delay buffer, so that it launches earlier by the buffer's delay; the
+# builder padded the lane groups' add registers about 95 ps late against their stage registers
+proc worst_slack_at {pins} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc register_slacks {pins} {
+  set launch {}
+  set capture {}
+  foreach pin $pins {
+    set cell [get_cells -of_objects [get_pins $pin]]
+    lappend launch {*}[get_pins -of_objects $cell -filter "direction==output"]
+    lappend capture {*}[get_pins -quiet [get_full_name $cell]/D]
+  }
+  return [list [worst_slack_at $launch] [worst_slack_at $capture]]
+}
+
+set skewed 0
+for {set pass 0} {$pass < $cts(skew_passes)} {incr pass} {
+  sta::worst_slack_cmd max
+  set changed 0
+  foreach entry $delays {
+    lassign $entry name count delay
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      set below [load_sinks $iterm]
+      if {![llength $below]} continue
+      lassign [register_slacks $below] launch capture
+      if {$launch eq "" || $launch >= 0} continue
+      if {$capture eq ""} {
+        set capture 1e6
+      }
+      set now [expr {min($launch, $capture)}]
+      set then [expr {min($launch + $delay, $capture - $delay)}]
+      if {$then < $now + $cts(skew_gain)} continue
+      $iterm disconnect
+      $iterm connect $input
+      incr skewed
+      set changed 1
+      puts [format "cts: %s ahead of %s, launch %.1f and capture %.1f ps before" \
+        [[$iterm getInst] getName] $name $launch $capture]
+    }
+    if {[llength [$output getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+  if {!$changed} break
+  estimate_parasitics -placement
+  lassign [measure_tree] latency delays
+}
+puts [format "cts: %d loads moved ahead for setup, registers from %.1f to %.1f ps" $skewed \
+  [tcl::mathfunc::min {*}[dict values $latency]] [tcl::mathfunc::max {*}[dict values $latency]]]
+
 estimate_parasitics -placement
 report_stage cts_before_repair
 

@@ -90,13 +90,14 @@ FLOW_LEFS := $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef $(FLOW_KIT)/lef/asap7sc7p5
   $(FLOW_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_KIT)/lef/fakeram7_256x256.lef $(FLOW_KIT)/lef/fakeram7_64x256.lef \
   $(FLOW_KIT)/lef/fakeregfile_128x64.lef
 
-.PHONY: cts shift fast grt route final gds insertion_delay
+.PHONY: cts shift fast grt route eco final gds insertion_delay
 
 cts: $(FLOW_BUILD)/4_cts.odb
 shift: $(FLOW_BUILD)/4_2_shift.odb
 fast: $(FLOW_BUILD)/4_3_fast.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
+eco: $(FLOW_BUILD)/5_3_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 insertion_delay: $(FLOW_BUILD)/reports/insertion_delay.txt
@@ -126,7 +127,12 @@ $(FLOW_BUILD)/5_2_route.hash: $(FLOW_BUILD)/5_1_grt.odb flow/drt.tcl $(FLOW_SETT
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.hash
 	$(call flow_run,$(OPENROAD),flow/drt.tcl,$(FLOW_BUILD)/5_2_route.log)
 
-$(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_2_route.odb flow/final.tcl $(FLOW_SETTINGS)/final.tcl $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SETTINGS)/synth.tcl $(FLOW_SETTINGS)/place.tcl $(FLOW_SDC) flow_force
+$(FLOW_BUILD)/5_3_eco.hash: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl $(FLOW_SETTINGS)/eco.tcl $(FLOW_SETTINGS)/drt.tcl $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SETTINGS)/synth.tcl $(FLOW_SETTINGS)/place.tcl $(FLOW_SDC) flow_force
+	$(call flow_stamp)
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.hash
+	$(call flow_run,$(OPENROAD),flow/eco.tcl,$(FLOW_BUILD)/5_3_eco.log)
+
+$(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_3_eco.odb flow/final.tcl $(FLOW_SETTINGS)/final.tcl $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SETTINGS)/synth.tcl $(FLOW_SETTINGS)/place.tcl $(FLOW_SDC) flow_force
 	$(call flow_stamp)
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.hash
 	$(call flow_run,$(OPENROAD),flow/final.tcl,$(FLOW_BUILD)/6_final.log)

@@ -9,7 +9,7 @@ foreach {layer adjustment} $route(adjustment) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route -congestion_iterations $route(congestion_iterations) \
+global_route -congestion_iterations $route(congestion_iterations) {*}$route(layer_args) \
   -congestion_report_file $reports/grt_congestion.rpt -verbose
 
 # slew and hold with global-route parasitics, setup on the worst tenth of its endpoints only

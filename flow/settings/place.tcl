@@ -1,3 +1,3 @@
 set place(density) 0.50
 set place(sdc) constraints/func.sdc
-set place(setup_margin) 0.0
+set place(setup_margin) 10.0

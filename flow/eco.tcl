@@ -1,0 +1,106 @@
+source flow/load_corners.tcl
+source flow/settings/drt.tcl
+source flow/settings/eco.tcl
+set_thread_count $drt(threads)
+
+# a later round reads an earlier round's database, with its own margins
+foreach {key name} {input ECO_INPUT output ECO_OUTPUT setup_margin ECO_SETUP_MARGIN hold_margin ECO_HOLD_MARGIN} {
+  if {[info exists ::env($name)]} {
+    set eco($key) $::env($name)
+  }
+}
+read_db $build/$eco(input)
+set ::clock_tree_built 1
+read_timing
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+set block [ord::get_db_block]
+
+# extracted parasitics, as the final stage and sign-off read them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $route(extraction_rules)
+set spef $build/[file rootname $eco(output)]_input.spef
+write_spef $spef
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $spef
+}
+report_stage eco_before
+
+# pins, masters and places behind each net, to find the nets that the repair touches
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend list [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+set before [net_pins $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair on the routed layout; the router's guides follow the changes
+protect_clock_nets
+global_route -start_incremental
+repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(slew_margin)
+repair_timing -setup -setup_margin $eco(setup_margin) -sequence $eco(setup_sequence) -skip_last_gasp
+repair_timing -hold -hold_margin $eco(hold_margin)
+
+# cells that kept their master are locked, so legalization moves only new and resized cells
+set locked {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# wires of every net whose pins, masters or places changed are removed and routed again
+set after [net_pins $block]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "eco: $added cells added, $resized resized, $rerouted nets routed again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+detailed_route -droute_end_iter $eco(end_iteration) -output_drc $reports/eco_drc.rpt \
+  -output_maze $build/[file rootname $eco(output)]_maze.log -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $reports/eco_antennas.txt
+
+# figures after the round, on extracted parasitics again
+extract_parasitics -ext_model_file $route(extraction_rules)
+set spef $build/[file rootname $eco(output)].spef
+write_spef $spef
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $spef
+}
+report_stage eco
+write_db $build/$eco(output)
