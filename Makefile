@@ -12,6 +12,8 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/gatesim.mk
 include scripts/checks.mk
+include scripts/views_check.mk
+include formal/formal.mk
 
 # reference model and protocol models
 pytest:

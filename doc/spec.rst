@@ -1293,18 +1293,53 @@ are still not caught.
        next stream grant and the stall never applies. At ``LANES`` = 8 the
        sweep of the ``replay`` run catches it.
    * - Reset of the refused-promote flag in W
-     - Held to be unreachable. A refusal in L1 needs a way of the set to be
+     - Unreachable at ``LANES`` = 4, as proved below. A refusal in L1 needs a way of the set to be
        installed between the fill's eligibility sample and its L1, and only
        the head of ``fill_in`` asks for a promote, once its previous promote
        has been installed. No refusal in L1 occurred in any run at either
        width.
    * - Marking of an entry opened in the cycle in which the drain ends
-     - Held to be unreachable. It needs an unmarked stream lookup in L1 in
+     - Unreachable at ``LANES`` = 4, as proved below. It needs an unmarked stream lookup in L1 in
        that cycle. The drain would then have ended a cycle earlier unless a
        marked stream lookup had been granted in the cycle before the unmarked
        one, and stream lookups are granted at most once a window.
 
-No proof backs the two arguments of unreachability.
+Three SymbiYosys proofs at ``LANES`` = 4 show that none of the three surviving
+mutants can be observed at that width. ``make proofs`` runs them outside CI.
+They read the whole slice with the lane groups, the SRAM models and the
+register block cut, so that their outputs are free in every cycle, which only
+adds behaviour. Gated flip-flops are clocked by ``clk`` with their gate's
+enable, and every property holds from the first edge at which the core reset
+is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Proof
+     - Property
+     - Result
+   * - ``promote_stall``
+     - No promote is in L0 or L1 while a row slot is open, so the mutated
+       compare never changes ``upd_ok``
+     - Proved by abc pdr in 12 s
+   * - ``refused_promote``
+     - No promote in L1 is refused and ``res_refused_q`` stays low. The flag as
+       the mutant loads it equals the original from the second reset edge on.
+       ``scan_en`` is held low.
+     - Proved by k-induction at depth 8 (smtbmc, z3) in 2 min
+   * - ``drain_mark``
+     - The drain never ends while a stream lookup is in L1, so no entry is
+       opened in that cycle. Each entry's flag as the mutant sets it equals the
+       original while the entry is not free, and no promote or replay acts on
+       a free entry.
+     - Proved by abc pdr in 20 min
+
+Two facts that the proofs rest on were taken from the code and not checked by
+a tool: ``promote_same_row`` is read only by ``upd_ok``, which also requires
+``row_open``, and ``marked_q`` is read only through the paths that the
+``drain_mark`` proof covers. The ``refused_promote`` comparison needs a core
+reset of at least two cycles, well inside the minimum of 16.
 
 A rate figure is 100 x rows accepted x ``(16/LANES)`` / cycles over a
 2,048-cycle steady-state window. The sign-off goals are

@@ -38,4 +38,4 @@ $(FLOW_BUILD)/reports/power_ratio.txt: $(FLOW_BUILD)/power_ratio.hash
 check-final: $(FLOW_BUILD)/6_final.odb
 	CHECK_DB=$(FLOW_BUILD)/6_final.odb openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
-own-checks: scan-shift reset-x slvt-share insertion_delay power-ratio check-final
+own-checks: scan-shift reset-x slvt-share insertion_delay power-ratio check-final views-check
