@@ -104,3 +104,62 @@ reason = "at LANES = 4 a group has four phases a window and far_match is the con
 module = "lookup"
 text = ["default: if (~dbg_req) dbg_state_q <= 2'd0;"]
 reason = "ctrl_regs drops dbg_req at the edge at which dbg_state_q enters 2, and a new debug read needs the bridge to accept a new request first, which takes at least two more edges, so state 2 always lasts one cycle"
+
+# each build damages a database, netlist or activity file in the copy, and the check must fail on it
+[[fault]]
+name = "macro_gap"
+build = "openroad -no_init -no_splash -exit tests/faults/macro_gap.tcl"
+command = "openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "FAIL: macro-gap:"
+needs = ["build/flow/2_1_floorplan.odb", "build/flow/3_place.odb"]
+
+[[fault]]
+name = "pin_slot"
+build = "openroad -no_init -no_splash -exit tests/faults/pin_slot.tcl"
+command = "openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "lies in the slot of clock"
+needs = ["build/flow/2_1_floorplan.odb", "build/flow/3_place.odb"]
+
+[[fault]]
+name = "keep_out"
+build = "openroad -no_init -no_splash -exit tests/faults/keep_out.tcl"
+command = "openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "FAIL: keep-out:"
+needs = ["build/flow/2_1_floorplan.odb", "build/flow/3_place.odb"]
+
+# make -o keeps the final netlist as it is, because remaking it would start the flow's stages in the copy
+[[fault]]
+name = "scan_enable_low"
+build = "python3 tests/faults/tie_low.py build/flow/6_final.v SE --cell '^SDFH'"
+command = "make -o build/flow/6_final.v scan-shift GATESIM_BUILD=build/faults/scan_shift"
+says = "SCAN SHIFT FAIL: 15 of 16 chains"
+needs = ["build/flow/6_final.v"]
+
+[[fault]]
+name = "core_reset_cut"
+build = "python3 tests/faults/tie_low.py build/flow/6_final.v D --instance '^core_reset\\.sync_q\\[0\\]'"
+command = "make -o build/flow/6_final.v reset-x GATESIM_BUILD=build/faults/reset_x"
+says = "RESET X FAIL"
+needs = ["build/flow/6_final.v"]
+
+[[fault]]
+name = "slvt_cells"
+build = "openroad -no_init -no_splash -exit tests/faults/slvt_cells.tcl"
+command = "env FLOW_BUILD=build/faults/slvt_share SLVT_DB=build/flow/6_final.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl"
+says = "of the cells are SLVT, over the limit"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "clock_delay"
+build = "openroad -no_init -no_splash -exit tests/faults/clock_delay.tcl"
+command = "env FLOW_BUILD=build/flow CORNER=SS openroad -no_init -no_splash -exit scripts/insertion_delay.tcl"
+says = "insertion delay: FAIL at SS"
+needs = ["build/flow/6_final.odb", "build/flow/6_final.spef"]
+
+# the idle run's activity replaced by the load run's
+[[fault]]
+name = "busy_idle"
+build = "ln -sf activity_load.vcd build/gatesim/activity_idle.vcd && ln -sf activity_load.window build/gatesim/activity_idle.window"
+command = "env FLOW_BUILD=build/faults/power_ratio POWER_WORK=build/faults/power_ratio POWER_NETLIST=build/flow/6_final.v POWER_SPEF=build/flow/6_final.spef openroad -no_init -no_splash -exit scripts/power_ratio.tcl"
+says = "power ratio: FAIL, idle power is 100.00% of load"
+needs = ["build/flow/6_final.v", "build/flow/6_final.spef", "build/gatesim/activity_load.vcd", "build/gatesim/activity_idle.vcd"]
