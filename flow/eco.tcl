@@ -88,11 +88,22 @@ dict for {name pins} $after {
   }
   incr rerouted
 }
-puts "eco: $added cells added, $resized resized, $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+puts "eco: $added cells added, $resized resized, $rerouted nets changed"
 
-detailed_route -droute_end_iter $eco(end_iteration) -output_drc $reports/eco_drc.rpt \
-  -output_maze $build/[file rootname $eco(output)]_maze.log -drc_report_iter_step 5 -verbose 1
+# the router takes every net that has guides as unrouted and routed it again over its old wires (about
+# 750,000 violations in its first pass); with guides on the changed nets alone it reads thousands of
+# faults in the reloaded routing that it cannot mend, so once anything changed every signal wire is
+# removed and the whole layout is routed again from the updated guides
+if {$rerouted > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -droute_end_iter $eco(end_iteration) -output_drc $reports/eco_drc.rpt \
+    -output_maze $build/[file rootname $eco(output)]_maze.log -drc_report_iter_step 5 -verbose 1
+}
 check_antennas -report_file $reports/eco_antennas.txt
 
 # figures after the round, on extracted parasitics again

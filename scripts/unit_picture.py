@@ -164,7 +164,7 @@ def draw(source, picture):
     for layer, colour in layers.values():
         show(layer, colour, colour, 0, 0)
     show(macros, "#525252", "#000000", 0, 1)
-    show(routing, "#202020", "#202020", 1, 1)
+    show(routing, "#a0a0a0", "#a0a0a0", 1, 1)
     show(outline, "#ffffff", "#000000", 1, 1)
     show(unit_text, "#000000", "#000000", 0, 0)
     show(macro_text, "#ffffff", "#ffffff", 0, 0)
