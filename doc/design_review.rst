@@ -198,3 +198,61 @@ port budgets, the pin counts per edge, the outline with its macro area, the
 LFSR polynomial and its zero-seed rule, the ERROR response during a core reset,
 the idle power with gating near the root, the IR drop and the chain length, and
 found no fault in them.
+
+Physical design findings
+------------------------
+
+The routed layouts of runs C3 and C4 showed four more faults of the plan and
+the flow. Each is listed with its failing case, and the covering run is C5
+(run records, route_c5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - M0 was stacked directly on H3. Its ``rd_out[0]`` pin lies on M4 only
+       0.048 um above its lower edge, inside spacing of H3's M4
+       obstruction, so no route to it can be legal (one M4 spacing fault in
+       C3 and C4).
+     - Serious
+     - Neighbouring macros stand at least a halo and four M4 tracks apart
+       (2.19 um), placed at 4.32 um.
+     - ``macro-gap`` of the floorplan check, with its fault entry; C5's
+       routing check
+   * - P2
+     - ``clk`` sat at the middle of the north edge inside the span of the
+       ``miss_*`` pins, between ``miss_data[100]`` and ``[101]``, and the
+       router left two M5 spacing faults there that the sign-off item did not
+       name.
+     - Serious
+     - ``clk`` has a slot of its own with a 3 um keep-out, and the miss pins
+       lie east of it.
+     - Pin-slot rule of the floorplan check, with its fault entry; the
+       router's own report of C5
+   * - P3
+     - Global routing kept long nets on M2 to M4 to save vias, with two to
+       four times the resistance of M6 and M7 (a 194 ps stage on a tag-loop
+       net), and left M5 to M7 nearly empty. Leaf clock nets get only the
+       signal layers, because the router keeps the clock layers for clock
+       nets that feed no register.
+     - Moderate
+     - Resistance-aware layer assignment at global route.
+     - Global-route probes on one tree and C5's global route (layer use by
+       net class)
+   * - P4
+     - No working post-route ECO stage: two tries diverged (about 750,000
+       router violations at 30% of the first pass).
+     - Moderate
+     - A scripted ECO stage that repairs on the extracted routed layout and
+       locks unchanged cells. Routing only the changed nets failed for causes
+       found in the router's input, so the round routes the whole layout
+       again. That layout failed sign-off's routing, DRC and LVS checks, so
+       the stage stays outside the chain and the finding stays open.
+     - C5's ECO rounds on its routed database (one repair, one round with
+       nothing to fix) and the sign-off run of the rerouted layout

@@ -93,6 +93,17 @@ and the DRC count from detailed routing.
      - 21,548 with macros
      - see route_c4.rst
 
+   * - C5 macro gap, clock slot, useful skew, resistance-aware layers
+     - 5252103 (flow 6cb668d)
+     - floorplan, placement, clock tree, shift and functional hold at FF alone, global route, detailed route, GDS, sign-off (SIGNOFF PASS, setup +29.8 ps, hold +0.4 ps, insertion delay 308.8 ps); an ECO round routed again failed sign-off's routing, DRC and LVS and is left out
+     - +9.1 after the tree, +10.0 after global route
+     - 0, 0
+     - +8.5 at FF after the tree, +14.0 after global route
+     - 0
+     - 14,650 after the first pass, 0 after seven
+     - 21,613 with macros
+     - see route_c5.rst
+
 Cell counts include the seven macros at synthesis and exclude taps after
 placement.
 
@@ -106,3 +117,4 @@ Records
 * `Clock tree, global route and detailed route <route.rst>`_ (C2)
 * `Gated miss control, tree corrections and shift-mode hold <route_c3.rst>`_ (C3)
 * `Trimmed padding, leaf reach and hold at FF alone <route_c4.rst>`_ (C4)
+* `Macro gap, clock slot, useful skew and resistance-aware layers <route_c5.rst>`_ (C5)

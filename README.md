@@ -9,67 +9,68 @@ block on a second, asynchronous clock. The block is implemented flat on ASAP7
 at 850 MHz (SS, 0.63 V, 100 C) with seven SRAM macros and about 50,000 placed
 standard cells, using the project's own Yosys and OpenROAD Tcl flow.
 
-The design is not signed off. Run C4 took it at full size to a routed layout
-and GDS, and a whole `signoff run` of that layout ends SIGNOFF OPEN on one
-item: the router left one M4 spacing fault at the pins of rows/h3.memory,
-which stands in signoff/pending. Setup, hold, slews, clocks, IR drop, DRC and
-LVS pass, and so do the project's own checks, the core clock's insertion
-delay among them (336.4 ps at SS against 350 ps).
+The design is signed off. Run C5 took it from an empty build folder to a
+routed layout and GDS, and a whole `signoff run` of that layout reads
+`SIGNOFF PASS emb_slice: 29 passed`, with signoff/pending empty. The
+project's own checks pass on the same layout, apart from the read-back of the
+hand-off views, whose Liberty output arcs come out up to 19 ps later than the
+routed timing (see Open).
 
-![Routed layout](runs/route_layout.png)
+![Units, macros and upper-layer wiring of the routed slice](doc/emb_slice.png)
 
 ## Targets and results
 
-Figures come from run C4: the RTL of commit 5252103 and the flow of commit
-b998331 (runs/README.rst, runs/route_c4.rst), and the sign-off run of that
-layout with the pending list of this commit, whose figures are recorded in
-runs/signoff.csv. Later commits change the records and the documents, and
-in 71654b6 the flow's code without changing its result: the clock-tree, shift
-hold and FF hold stages, run again from C4's placement, gave the same figures.
+Figures come from run C5: the RTL of commit 5252103 and the flow of commit
+6cb668d (runs/README.rst, runs/route_c5.rst), and the sign-off run of that
+layout, recorded in runs/signoff.csv. The own checks ran on the same build.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at 850 MHz, SS, with OCV | slack >= 0 | +1.4 ps (sign-off, extracted parasitics) | C4, sign-off run |
-| Hold at SS, TT and FF | slack >= 0 | +5.8 ps at SS, +3.0 ps at TT, +3.3 ps at FF, in func and shift | same run |
+| Setup at 850 MHz, SS, with OCV | slack >= 0 | +29.8 ps in func, +820.5 ps in shift (sign-off, extracted parasitics) | C5, sign-off run |
+| Hold at SS, TT and FF | slack >= 0 | +23.7 ps at SS, +15.1 ps at TT, +0.4 ps at FF, the same in func and shift | same run |
 | Hit throughput | 100% of one row per 16/LANES cycles | 100.0% | bench `hits`, same run |
 | Sustained workload (90% hits, fills after 200 cycles) | >= 80% | 91.4% | bench `workload`, same run |
-| SLVT share of cells | <= 35% | 0% of 61,177 cells (own script) | C4 |
-| Core clock insertion delay | <= 350 ps | 336.4 ps at SS, 264.1 ps at TT, 224.8 ps at FF, latest sink writebacks/used_q[0], mean 285.0 ps at SS (own script) | C4 |
-| Idle standard-cell power against full load | <= 15% | 13.94% (idle 1.439 mW, TT, extracted parasitics, gate-level activity with 99.2% of pins annotated; own script) | C4 |
-| Static IR drop per rail | <= 3% | 2.90% (20.3 mV) on the worst rail (sign-off ir check, feed points at 50 um per rail) | C4, sign-off run |
-| Clock-pin slew at TT | <= 60 ps | 51.4 ps at worst (sign-off clocks check) | C4, sign-off run |
-| Utilization at the floorplan, 4:3 outline | 54% | 53.90%, core 219.672 x 164.970 um, fixed at RTL freeze | C4 floorplan |
-| Placed standard cells | about 50,000 | 48,522 at synthesis, 61,177 placed with repair and clock buffers, at LANES = 4 | C4 |
-| Scan | 16 balanced chains | 16 chains of 514 to 515 flip-flops (8,239), shifted intact through every chain of the final netlist (own script); four-state reset check passes on it | C4 |
-| Routing | no fault | one M4 spacing fault (m0_rd_data[0] against the pin obstruction of rows/h3.memory); open | C4, sign-off run |
+| SLVT share of cells | <= 35% | 0% of 62,290 cells (own script) | C5 |
+| Core clock insertion delay | <= 350 ps | 308.8 ps at SS, 227.6 ps at TT, 182.4 ps at FF, latest sink misses/m0_ce_q, mean 274.9 ps at SS (own script) | C5 |
+| Idle standard-cell power against full load | <= 15% | 13.80% (idle 1.418 mW, load 10.279 mW; own script, TT, extracted parasitics, gate-level activity of the bench's idle and workload runs on the final netlist, 99.2% of pins annotated) | C5 |
+| Static IR drop per rail | <= 3% | 2.89% (20.3 mV) on the worst rail (sign-off ir check, feed points at 50 um per rail) | C5, sign-off run |
+| Clock-pin slew at TT | <= 60 ps | 26.8 ps at worst (sign-off clocks check) | C5, sign-off run |
+| Die area at RTL freeze | <= 36,955 um2 | 36,955.0 um2, die 221.832 x 166.590 um (sign-off goals) | C5, sign-off run |
+| Utilization at the floorplan, 4:3 outline | 54% | 53.90%, core 219.672 x 164.970 um | C5 floorplan |
+| Placed standard cells | about 50,000 | 48,522 at synthesis, 62,286 placed with repair and clock buffers, at LANES = 4 | C5 |
+| Scan | 16 balanced chains | 16 chains of 514 to 515 flip-flops (8,239), shifted intact through every chain of the final netlist (own script); four-state reset check passes on it | C5 |
+| Routing | no fault | none (router and sign-off routing, DRC and LVS checks) | C5, sign-off run |
 | Bench coverage | 90% lines and branches | 100% of lines and branches, five exclusions with reasons | same run |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 caught | same run |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 caught; the survivors are proved unobservable at LANES = 4 (`make proofs`) | same run |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration documents with the
 review table; the bit-exact reference model and the two Murphi models; the full
 RTL at LANES = 4, chosen from the trial synthesis (runs/trial_synthesis.rst);
-the self-checking testbench with coverage of 100% and the mutant bars met;
+the self-checking testbench with coverage of 100% and the mutant bars met,
+and proofs that the three surviving mutants cannot be observed at LANES = 4;
 constraints for `func` and `shift`; the flow from synthesis to GDS (floorplan
-at the frozen outline, taps, power grid, scan swap, global placement, scan
-stitching, repair, clock tree with its corrections, hold repair at FF alone in
-both modes, global and detailed route, fill, extraction); the hand-off views
-(GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC); the early sign-off
-run and the floorplan and scan check on the placed database; the project's own
-checks (scan shift through every chain, four-state reset, SLVT share,
-insertion delay, idle-to-load power, floorplan rules on the final database),
-each shown failing once on a bad input, and all passing on C4.
+at the frozen outline with a gap between neighbouring macros and a pin slot of
+its own for `clk`, taps, power grid, scan swap, global placement, scan
+stitching, repair, clock tree with its corrections and useful skew, hold
+repair at FF alone in both modes, resistance-aware global route, detailed
+route, fill, extraction); the hand-off views (GDS, LEF, Liberty at SS, TT and
+FF, netlist, SPEF and SDC); the early sign-off run and the floorplan and scan
+check on the placed database; the project's own checks (scan shift through
+every chain, four-state reset, SLVT share, insertion delay, idle-to-load
+power, floorplan rules on the final database), each seen failing once on a
+bad input through the `[[fault]]` entries of the sign-off configuration.
 
-In C4's sign-off run every check passes but routing: lock, size, structure,
-design, bench, crossings, coverage, mutants, equivalence, placement, grid,
-electrical, parasitics, slack, corners, LVS, power, macros, constraints,
-exceptions, clocks, SDC, gate-level simulation, IR drop, DRC, RTL and goals
-(27 checks; frozen, antenna, rebuilt, levels, faults and record do not apply
-to this configuration).
+In C5's sign-off run every check passes: lock, size, structure, design, bench,
+crossings, coverage, mutants, equivalence, placement, grid, LVS, electrical,
+parasitics, corners, slack, power, gate-level simulation, exceptions,
+constraints, clocks, SDC, macros, IR drop, routing, DRC, RTL, goals and faults
+(29 checks; frozen, antenna, rebuilt, levels and record do not apply to this
+configuration).
 
 RTL freeze was declared at commit ee8717f, with a core of 219.672 x 164.970 um
-(die 221.832 x 166.590 um), and the floorplan now holds that outline. One RTL
+(die 221.832 x 166.590 um), and the floorplan holds that outline. One RTL
 change followed, with its reason from the idle power report: the miss
 control's free list, candidates, counts, request link, miss-buffer port and
 write-back pointers went behind clock gates (5252103), which took idle power
@@ -77,26 +78,27 @@ from 16.07% to 13.96% of load.
 
 Open:
 
-- One M4 spacing fault at the pins of rows/h3.memory, the same as in C3; the
-  router kept three faults from its seventh pass to its tenth, two of them at
-  the `clk` pin between two `miss_data` pins, which sign-off does not report.
-- Setup (+1.4 ps) and hold (+3.0 ps) pass with little margin.
-- A post-route ECO stage was written and tried twice on a copy of C2's routed
-  database. The router reached 746,917 violations half-way through its first
-  pass in the first trial; in the second it read none through 20% of that
-  pass and 758,723 at 30%. The cause was not found, so no ECO stage is part of
-  the flow.
-- Global routing keeps M5 to M7 only for clock nets that feed no register, so
-  leaf clock nets run on M2 and M3; the flow works round it with buffers of
-  their own for registers far from their leaf buffer, and the upper layers
-  stay almost empty (runs/route_c4.rst).
-- Mutants that survive: the stream-against-promote compare, which cannot act
-  at LANES = 4 because a promote leaves L1 before the next stream grant, the
-  reset of the refused-promote flag (a promote is never refused at
-  LANES = 4, so that path is dead logic there) and the marking of an entry
-  allocated in the marking cycle (no stream lookup can be in L1 then). Each
-  argument was checked with properties on a reduced copy of the design
-  outside the repository; those checks are not part of the project's tests.
+- Hold at FF passes with 0.4 ps (the flow repairs to 14 ps with placement and
+  global-route parasitics); the project's aim of 5 ps is not met.
+- The post-route ECO stage (`make eco`, flow/eco.tcl) is not part of the
+  chain. Routing only the changed nets failed (the router routes every net
+  that has guides again over its old wires, and reads faults in the reloaded
+  routing that it cannot mend), so the round routes the whole layout again
+  from the updated guides. The router then ends clean, but sign-off's
+  routing, DRC and LVS checks failed on that layout, for a cause not found
+  (runs/route_c5.rst). C5's figures come from the first detailed route, which
+  needed no repair.
+- `make views-check`: the Liberty models' rising clock-to-output arcs are up
+  to 19.1 ps (SS) and 11.9 ps (TT) later than the routed timing, against a
+  tolerance of 3 ps; the setup arcs match within 0.01 ps, and the LEF, SPEF
+  and both SDC views pass. The cause is not found.
+- In OpenSTA the shift constraints leave the registers behind clock gates
+  without a clock, because `scan_en` held at 1 also holds each gate's test
+  enable and OpenSTA passes no clock edge through a gate held open that way.
+  Sign-off times those registers; the flow's shift-mode hold stage does not,
+  and the views check moves the case analysis to the scan flops' SE pins.
+- Release 1.0 is not made: no `make signoff` from a clean checkout of a
+  release commit and no `signoff run --release` were run.
 - The idle bench run is not in design.json, which already holds the twelve
   runs that the sign-off tool accepts, so sign-off does not run it; the
   activity target of make does.
@@ -124,7 +126,8 @@ Open:
 ## Tools
 
 The flow needs Yosys (with read_slang), OpenROAD, KLayout, Verilator, Icarus
-Verilog, Python 3 with pytest, rumur (for `make model`) and the ASAP7 platform of
+Verilog, Python 3 with pytest, rumur (for `make model`), SymbiYosys with z3 (for
+`make proofs`) and the ASAP7 platform of
 OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. Sign-off is the
 installed `signoff` command; only its SIGNOFF PASS counts as signed off.
 
@@ -137,6 +140,9 @@ installed `signoff` command; only its SIGNOFF PASS counts as signed off.
 | `make gds`, `make views` | the routed layout and its GDS; abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in build/views |
 | `make place` | the flow through legalized placement with reports in build/flow/reports |
 | `make model` | the Murphi models, outside CI (about two minutes) |
+| `make proofs` | the three SymbiYosys proofs of the surviving mutants, outside CI (about 20 minutes) |
+| `make views-check` | reads each hand-off view back (LEF, Liberty against the routed timing, netlist with SPEF and SDC) |
+| `make eco` | one post-route ECO round on the routed database, outside the chain |
 | `make vectors` | regenerates tests/cases from the reference model |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`.
