@@ -366,7 +366,12 @@ The read-back of the hand-off views (``make views-check``) passed the LEF,
 the SPEF and both SDC views, and failed the Liberty models: the rising
 clock-to-output arcs came out up to 19.1 ps (SS) and 11.9 ps (TT) later than
 the routed timing, against a tolerance of 3 ps, while the 782 setup arcs
-matched within 0.01 ps. The cause was not found.
+matched within 0.01 ps. The check compares with the routed timing without
+derates. With the constraints' 5% derates the same arcs read later than the
+models (``fill_ready`` rising at SS: 499.9 ps without derates, 524.9 ps with
+them, 517.5 ps in the model at the check's 5 fF load and the pin's own
+1.0 fF), so the models carry part of the derate on these arcs. The cause was
+not found.
 
 Not run
 -------

@@ -91,7 +91,10 @@ Open:
 - `make views-check`: the Liberty models' rising clock-to-output arcs are up
   to 19.1 ps (SS) and 11.9 ps (TT) later than the routed timing, against a
   tolerance of 3 ps; the setup arcs match within 0.01 ps, and the LEF, SPEF
-  and both SDC views pass. The cause is not found.
+  and both SDC views pass. The models lie between the routed timing without
+  and with the 5% derates (fill_ready rising at SS: 499.9 ps without, 524.9 ps
+  with, 517.5 ps in the model), so the check's premise that the models carry
+  no derate holds for the setup arcs only. The cause is not found.
 - In OpenSTA the shift constraints leave the registers behind clock gates
   without a clock, because `scan_en` held at 1 also holds each gate's test
   enable and OpenSTA passes no clock edge through a gate held open that way.
