@@ -91,7 +91,7 @@ dict for {name pins} $after {
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 puts "eco: $added cells added, $resized resized, $rerouted nets changed"
 
-# the router takes every net that has guides as unrouted and routed it again over its old wires (about
+# the router takes every net that has guides as unrouted and routes it again over its old wires (about
 # 750,000 violations in its first pass); with guides on the changed nets alone it reads thousands of
 # faults in the reloaded routing that it cannot mend, so once anything changed every signal wire is
 # removed and the whole layout is routed again from the updated guides
