@@ -78,8 +78,10 @@ from 16.07% to 13.96% of load.
 
 Open:
 
-- Hold at FF passes with 0.4 ps (the flow repairs to 14 ps with placement and
-  global-route parasitics); the project's aim of 5 ps is not met.
+- Hold at FF passes with 0.4 ps, on a write-data input of rows/h0.memory
+  from its lane group's write register (the flow repairs to 14 ps with
+  placement and global-route parasitics, and the SRAM timing is typical-only
+  with a 10% derate); the project's aim of 5 ps is not met.
 - The post-route ECO stage (`make eco`, flow/eco.tcl) is not part of the
   chain. Routing only the changed nets failed (the router routes every net
   that has guides again over its old wires, and reads faults in the reloaded
