@@ -9,17 +9,18 @@ foreach {key name} {input ECO_INPUT output ECO_OUTPUT setup_margin ECO_SETUP_MAR
     set eco($key) $::env($name)
   }
 }
+# extracted parasitics, as the final stage and sign-off read them, from a session of its own
+# (flow/extract.tcl: extraction reorders the wires of the database that it reads)
+set spef $build/[file rootname $eco(output)]_input.spef
+set ::env(EXTRACT_DB) $build/$eco(input)
+set ::env(EXTRACT_SPEF) $spef
+exec openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
+
 read_db $build/$eco(input)
 set ::clock_tree_built 1
 read_timing
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 set block [ord::get_db_block]
-
-# extracted parasitics, as the final stage and sign-off read them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $route(extraction_rules)
-set spef $build/[file rootname $eco(output)]_input.spef
-write_spef $spef
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $spef
 }
@@ -91,10 +92,10 @@ dict for {name pins} $after {
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 puts "eco: $added cells added, $resized resized, $rerouted nets changed"
 
-# the router takes every net that has guides as unrouted and routes it again over its old wires (about
-# 750,000 violations in its first pass); with guides on the changed nets alone it reads thousands of
-# faults in the reloaded routing that it cannot mend, so once anything changed every signal wire is
-# removed and the whole layout is routed again from the updated guides
+# the router reads every net that has guides and reads faults in its own reloaded routing that it
+# cannot mend (with the changed nets alone unrouted: 564 and then 449 violations in two passes of ten
+# minutes), so once anything changed every signal wire is removed and the whole layout is routed again
+# from the updated guides
 if {$rerouted > 0} {
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -105,8 +106,11 @@ if {$rerouted > 0} {
     -output_maze $build/[file rootname $eco(output)]_maze.log -drc_report_iter_step 5 -verbose 1
 }
 check_antennas -report_file $reports/eco_antennas.txt
+write_db $build/$eco(output)
 
-# figures after the round, on extracted parasitics again
+# figures after the round, on extracted parasitics again; the database is written first, since
+# extraction reorders its wires
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $route(extraction_rules)
 set spef $build/[file rootname $eco(output)].spef
 write_spef $spef
@@ -114,4 +118,3 @@ foreach corner [dict keys $corners] {
   read_spef -corner $corner $spef
 }
 report_stage eco
-write_db $build/$eco(output)

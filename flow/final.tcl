@@ -1,5 +1,5 @@
 source flow/load_corners.tcl
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
 read_timing
 

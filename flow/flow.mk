@@ -127,14 +127,14 @@ $(FLOW_BUILD)/5_2_route.hash: $(FLOW_BUILD)/5_1_grt.odb flow/drt.tcl $(FLOW_SETT
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.hash
 	$(call flow_run,$(OPENROAD),flow/drt.tcl,$(FLOW_BUILD)/5_2_route.log)
 
-# the post-route ECO round stays outside the chain: its layout passes the router's own check but not
-# sign-off's routing, DRC and LVS checks
-$(FLOW_BUILD)/5_3_eco.hash: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl $(FLOW_SETTINGS)/eco.tcl $(FLOW_SETTINGS)/drt.tcl $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SETTINGS)/synth.tcl $(FLOW_SETTINGS)/place.tcl $(FLOW_SDC) flow_force
+# the post-route ECO round repairs the last slew, setup and hold misses on the extracted layout and
+# routes only the nets that it changed
+$(FLOW_BUILD)/5_3_eco.hash: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/extract.tcl $(FLOW_SETTINGS)/eco.tcl $(FLOW_SETTINGS)/drt.tcl $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SETTINGS)/synth.tcl $(FLOW_SETTINGS)/place.tcl $(FLOW_SDC) flow_force
 	$(call flow_stamp)
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.hash
 	$(call flow_run,$(OPENROAD),flow/eco.tcl,$(FLOW_BUILD)/5_3_eco.log)
 
-$(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_2_route.odb flow/final.tcl $(FLOW_SETTINGS)/final.tcl $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SETTINGS)/synth.tcl $(FLOW_SETTINGS)/place.tcl $(FLOW_SDC) flow_force
+$(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_3_eco.odb flow/final.tcl $(FLOW_SETTINGS)/final.tcl $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SETTINGS)/synth.tcl $(FLOW_SETTINGS)/place.tcl $(FLOW_SDC) flow_force
 	$(call flow_stamp)
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.hash
 	$(call flow_run,$(OPENROAD),flow/final.tcl,$(FLOW_BUILD)/6_final.log)
