@@ -22,6 +22,12 @@ switch $::env(VIEW) {
     set ::clock_tree_built 1
     read_spef $::env(VIEW_SPEF)
     read_sdc constraints/views.sdc
+    # the reference-pin lookup in func.sdc updates timing while the SDC is read, so the output
+    # ports' set_load that follows it never reaches the SPEF's port drivers and the model counts
+    # that load twice (once here, once from the top's own load); the load is taken off and the
+    # parasitics are read again so that every arc is timed without it
+    set_load 0 [all_outputs]
+    read_spef $::env(VIEW_SPEF)
     write_timing_model -library_name emb_slice_$corner -cell_name emb_slice $output
   }
   sdc {
