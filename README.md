@@ -14,7 +14,10 @@ routed layout and GDS, and a whole `signoff run` of that layout reads
 `SIGNOFF PASS emb_slice: 29 passed`, with signoff/pending empty. The
 project's own checks pass on the same layout, apart from the read-back of the
 hand-off views, whose Liberty output arcs come out up to 19 ps later than the
-routed timing (see Open).
+routed timing (see Open). Since C5 the post-route ECO round has joined the
+chain and the Liberty models are written without the doubled output load
+(commits c802231 and 4158c28); no layout of that flow is signed off yet, and
+the figures below are C5's.
 
 ![Units, macros and upper-layer wiring of the routed slice](doc/emb_slice.png)
 
@@ -55,7 +58,7 @@ at the frozen outline with a gap between neighbouring macros and a pin slot of
 its own for `clk`, taps, power grid, scan swap, global placement, scan
 stitching, repair, clock tree with its corrections and useful skew, hold
 repair at FF alone in both modes, resistance-aware global route, detailed
-route, fill, extraction); the hand-off views (GDS, LEF, Liberty at SS, TT and
+route, the post-route ECO round, fill, extraction); the hand-off views (GDS, LEF, Liberty at SS, TT and
 FF, netlist, SPEF and SDC); the early sign-off run and the floorplan and scan
 check on the placed database; the project's own checks (scan shift through
 every chain, four-state reset, SLVT share, insertion delay, idle-to-load
@@ -82,21 +85,24 @@ Open:
   from its lane group's write register (the flow repairs to 14 ps with
   placement and global-route parasitics, and the SRAM timing is typical-only
   with a 10% derate); the project's aim of 5 ps is not met.
-- The post-route ECO stage (`make eco`, flow/eco.tcl) is not part of the
-  chain. Routing only the changed nets failed (the router routes every net
-  that has guides again over its old wires, and reads faults in the reloaded
-  routing that it cannot mend), so the round routes the whole layout again
-  from the updated guides. The router then ends clean, but sign-off's
-  routing, DRC and LVS checks failed on that layout, for a cause not found
-  (runs/route_c5.rst). C5's figures come from the first detailed route, which
-  needed no repair.
-- `make views-check`: the Liberty models' rising clock-to-output arcs are up
-  to 19.1 ps (SS) and 11.9 ps (TT) later than the routed timing, against a
-  tolerance of 3 ps; the setup arcs match within 0.01 ps, and the LEF, SPEF
-  and both SDC views pass. The models lie between the routed timing without
-  and with the 5% derates (fill_ready rising at SS: 499.9 ps without, 524.9 ps
-  with, 517.5 ps in the model), so the check's premise that the models carry
-  no derate holds for the setup arcs only. The cause is not found.
+- The post-route ECO round (flow/eco.tcl) is now a stage of the chain, between
+  detailed route and fill, and no layout that goes through it has been signed
+  off yet at this commit. C5's rerouted layout failed sign-off because
+  `extract_parasitics` reorders the wires of the database that it reads into
+  chained paths with zero extensions, and the round had extracted and then
+  written the same database. Extraction now runs in a session of its own
+  (flow/extract.tcl), and the round writes its database before it extracts
+  its output. C5's figures come from the first detailed route, which needed
+  no repair.
+- `make views-check` failed on C5's Liberty models: their rising
+  clock-to-output arcs came out up to 19.1 ps (SS) and 11.9 ps (TT) later
+  than the routed timing, against a tolerance of 3 ps. The models counted the
+  5 fF output load twice: the reference-pin lookup in the functional
+  constraints updates timing while they are read after the SPEF, so the
+  output load that they set afterwards stays on the ports' drivers, and the
+  check adds its own load on top. flow/views.tcl now takes the load off and
+  reads the SPEF again before it writes each model; no run at this commit has
+  yet read the rebuilt models back.
 - In OpenSTA the shift constraints leave the registers behind clock gates
   without a clock, because `scan_en` held at 1 also holds each gate's test
   enable and OpenSTA passes no clock edge through a gate held open that way.
@@ -147,7 +153,7 @@ installed `signoff` command; only its SIGNOFF PASS counts as signed off.
 | `make model` | the Murphi models, outside CI (about two minutes) |
 | `make proofs` | the three SymbiYosys proofs of the surviving mutants, outside CI (about 20 minutes) |
 | `make views-check` | reads each hand-off view back (LEF, Liberty against the routed timing, netlist with SPEF and SDC) |
-| `make eco` | one post-route ECO round on the routed database, outside the chain |
+| `make eco` | the post-route ECO round on the routed database (a stage of the chain; `make final` and `make gds` follow it) |
 | `make vectors` | regenerates tests/cases from the reference model |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`.
