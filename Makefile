@@ -37,8 +37,9 @@ check-floorplan: build/flow/3_place.odb
 	openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
 # every stage to GDS and the hand-off views, the whole sign-off run, then the project's own checks;
-# both halves always run, and either one failing fails the target
-signoff: gds views
+# both halves always run, and either one failing fails the target; the gate-level activity comes
+# first, since a fault entry of the sign-off run measures the power ratio from it
+signoff: gds views $(POWER_LOAD_VCD) $(POWER_LOAD_WINDOW) $(POWER_IDLE_VCD) $(POWER_IDLE_WINDOW)
 	@status=0; $(SIGNOFF) -j $(THREADS) --out build/signoff/emb_slice || status=1; \
 	  $(MAKE) -k own-checks || status=1; exit $$status
 
