@@ -202,9 +202,9 @@ found no fault in them.
 Physical design findings
 ------------------------
 
-The routed layouts of runs C3 and C4 showed four more faults of the plan and
-the flow. Each is listed with its failing case, and the covering run is C5
-(run records, route_c5).
+The routed layouts of runs C3 to C5 showed four more faults of the plan and
+the flow. Each is listed with its failing case; the covering run is C5 for
+P1 to P3 (run records, route_c5) and C6 for P4 (route_c6).
 
 .. list-table::
    :header-rows: 1
@@ -247,12 +247,14 @@ the flow. Each is listed with its failing case, and the covering run is C5
        net class)
    * - P4
      - No working post-route ECO stage: two tries diverged (about 750,000
-       router violations at 30% of the first pass).
+       router violations at 30% of the first pass), and C5's rerouted
+       layout failed sign-off's routing, DRC and LVS checks, because the
+       round extracted the database that it then routed and wrote, and
+       extraction reorders the wires of the database that it reads.
      - Moderate
-     - A scripted ECO stage that repairs on the extracted routed layout and
-       locks unchanged cells. Routing only the changed nets failed for causes
-       found in the router's input, so the round routes the whole layout
-       again. That layout failed sign-off's routing, DRC and LVS checks, so
-       the stage stays outside the chain and the finding stays open.
-     - C5's ECO rounds on its routed database (one repair, one round with
-       nothing to fix) and the sign-off run of the rerouted layout
+     - A scripted ECO stage in the chain that extracts its input in a
+       session of its own, repairs on those parasitics, locks unchanged
+       cells, routes the whole layout again once anything changed, and
+       writes its database before it extracts its output.
+     - C6's ECO round (8 buffers, 18 nets, routed clean) and its sign-off
+       run; a second round on its output (run records, route_c6)

@@ -10,8 +10,8 @@ the constraints of the modes ``func`` and ``shift``, all built by the
 repository's Makefile. The ports, registers and cycle rules are specified in
 the Gasherbrum-EMB interface.
 
-Figures come from the routed layout of run C5 (commit 6cb668d), which the
-sign-off command passed.
+Figures come from the routed layout of run C6 (flow of commit 15a293a, RTL
+of 5252103), which the sign-off command passed.
 
 Floorplan
 ---------
@@ -87,7 +87,7 @@ left corner, along y on the west edge and along x on the north edge.
      - Ports
      - Pins
      - Slot (um)
-     - Pins placed in run C5 (um)
+     - Pins placed in run C6 (um)
    * - West
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 33
@@ -178,17 +178,17 @@ with extracted parasitics.
      - Mean (ps)
      - Latest sink (ps)
    * - SS
-     - 214.9
-     - 274.9
-     - 308.8
+     - 214.7
+     - 274.7
+     - 309.2
    * - TT
-     - 158.7
-     - 203.9
-     - 227.6
+     - 158.5
+     - 203.8
+     - 228.0
    * - FF
-     - 127.6
-     - 164.8
-     - 182.4
+     - 127.4
+     - 164.6
+     - 185.6
 
 Both clocks must run during a reset of either domain.
 
@@ -328,7 +328,7 @@ ports may see the test clock with different latency.
    :widths: 50 50
 
    * - Item
-     - Run C5
+     - Run C6
    * - Scan flip-flops
      - 8,239
    * - Chain length
@@ -393,9 +393,9 @@ directions, 12 VDD and 20 VSS points in all, each fed at its nearest M9 strap.
    :widths: 50 50
 
    * - Figure
-     - Run C5
+     - Run C6
    * - Static IR drop, worst rail
-     - 2.89% (20.3 mV)
+     - 2.89% (20.3 mV) on VDD; 2.66% (18.6 mV) on VSS
 
 The SRAM powers are estimates, so the IR drop is an estimate too. A chip whose
 bumps fall elsewhere must check the drop again. The chip's own drop to those
@@ -405,7 +405,7 @@ share.
 The slice's idle standard-cell power, with no traffic and both clocks
 running, is held to at most 15% of its full-load power, because the chip's
 power budget assumes the slices go quiet during each step's dense phase.
-On the routed layout of run C5 it is 13.80% (idle 1.418 mW against 10.279 mW
+On the routed layout of run C6 it is 13.80% (idle 1.418 mW against 10.279 mW
 under the bench's sustained workload), at TT with extracted parasitics and
 the gate-level activity of the bench's idle and workload runs on the final
 netlist, with 99.2% of the pins annotated. The macros are left out.
@@ -433,8 +433,8 @@ only.
      - ``write_abstract_lef -bloat_occupied_layers``
      - One abstract
    * - ``emb_slice_SS.lib``, ``emb_slice_TT.lib``, ``emb_slice_FF.lib``
-     - ``write_timing_model`` with the SPEF and the functional constraints
-       without the board's driving cell
+     - ``write_timing_model`` with the SPEF and the functional constraints,
+       without the board's driving cell and with no load on the outputs
      - SS, TT and FF, ``func``
    * - ``emb_slice.v``
      - ``write_verilog`` without fillers and taps, scan chains included
@@ -506,16 +506,15 @@ nothing, and it fails when a view or the final database is missing.
    :widths: 40 60
 
    * - Result
-     - Run C5
+     - Run C6
    * - LEF, SPEF, SDC of ``func``
      - Pass
    * - SDC of ``shift``
      - Pass, with the case analysis on the scan flops' SE pins (below)
    * - Liberty at SS, TT and FF
-     - Fail. The setup arcs match within 0.01 ps, but the rising
-       clock-to-output arcs are up to 19.1 ps (SS) and 11.9 ps (TT) later
-       in the models than in the routed timing. The cause is not found, so
-       the models' output arcs are pessimistic by up to that much.
+     - Pass. The 782 setup arcs match within 0.01 ps at each corner, and the
+       496 clock-to-output arcs within 0.83 ps (SS), 0.81 ps (TT) and
+       0.81 ps (FF).
 
 Read with the netlist, the shift constraints leave the registers behind
 clock gates without a clock in OpenSTA (13,179 unconstrained endpoints on the

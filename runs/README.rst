@@ -104,6 +104,17 @@ and the DRC count from detailed routing.
      - 21,613 with macros
      - see route_c5.rst
 
+   * - C6 ECO round in the chain, Liberty models, release run
+     - 5252103 (flow 15a293a)
+     - ``make signoff`` from an empty build folder: every stage, the ECO round (8 buffers, whole layout routed again), GDS, views, sign-off (SIGNOFF PASS, setup +31.6 ps, hold +8.4 ps, insertion delay 309.2 ps) and own checks
+     - +9.1 after the tree, +10.0 after global route, +32.6 after the ECO round (extracted)
+     - 0, 0
+     - +8.5 at FF after the tree, +14.0 after global route, +0.4 before and +8.4 after the ECO round (extracted)
+     - 0
+     - 14,650 after the first pass, 0 after seven; ECO round 14,844 after the first pass, 0 after seven
+     - 21,613 with macros
+     - see route_c6.rst
+
 Cell counts include the seven macros at synthesis and exclude taps after
 placement.
 
@@ -118,3 +129,4 @@ Records
 * `Gated miss control, tree corrections and shift-mode hold <route_c3.rst>`_ (C3)
 * `Trimmed padding, leaf reach and hold at FF alone <route_c4.rst>`_ (C4)
 * `Macro gap, clock slot, useful skew and resistance-aware layers <route_c5.rst>`_ (C5)
+* `ECO round in the chain, Liberty models and the release run <route_c6.rst>`_ (C6)

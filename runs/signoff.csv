@@ -4,16 +4,16 @@ emb_slice,bench_hit_rate_pct,100
 emb_slice,bench_sustained_rate_pct,91.4
 emb_slice,bench_workload_end_ns,9111.1
 emb_slice,bench_workload_start_ns,5173.8
-emb_slice,cell_area_um2,8216.88
+emb_slice,cell_area_um2,8217.46
 emb_slice,core_area_um2,36239.3
 emb_slice,die_area_um2,36955
 emb_slice,excepted_endpoints,176
 emb_slice,exceptions,10
-emb_slice,hold_slack_ns,0.000382
+emb_slice,hold_slack_ns,0.008404
 emb_slice,max_delays_ns,1.176
 emb_slice,period_ns,1.176
-emb_slice,power_mw,42.3613
-emb_slice,setup_slack_ns,0.029781
+emb_slice,power_mw,42.3616
+emb_slice,setup_slack_ns,0.03156
 emb_slice,synth_cells,48522
 emb_slice,timed_endpoints,36666
-emb_slice,wire_length_um,440703
+emb_slice,wire_length_um,440650
