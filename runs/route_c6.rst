@@ -231,6 +231,19 @@ The own checks on the final layout, from the first ``make signoff``:
    power ratio: pass
    check_floorplan: all checks passed
 
+The second ``make signoff`` kept the reports of the SLVT share, insertion
+delay and power checks by their content hash, and ran the scan shift, the
+four-state reset, the floorplan check and the views check again; all passed
+again. The release run, ``signoff run signoff/emb_slice.toml --release`` on
+the same build with the renewed runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1360 s
+   PASS  faults       8 of 8 items passed, 272 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS emb_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 Not run
 -------
 

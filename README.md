@@ -9,11 +9,14 @@ block on a second, asynchronous clock. The block is implemented flat on ASAP7
 at 850 MHz (SS, 0.63 V, 100 C) with seven SRAM macros and about 50,000 placed
 standard cells, using the project's own Yosys and OpenROAD Tcl flow.
 
-The design is signed off. Run C6 took it from an empty build folder through
-every stage to GDS, the hand-off views, the whole sign-off run and the own
-checks with `make signoff`, and the sign-off run of that layout reads
-`SIGNOFF PASS emb_slice`, with signoff/pending empty; every own check passes
-on the same layout, the read-back of the hand-off views included.
+The design is signed off. Run C6 built it from an empty build folder with
+`make signoff`: every stage to GDS, the hand-off views, the whole sign-off
+run and the own checks. That sign-off run failed only its `faults` check, for
+a fault in the order of `make signoff` itself (see Open); with that fixed,
+`make signoff` in the same build folder kept every stage, and its sign-off
+run reads `SIGNOFF PASS emb_slice: 30 passed`, with signoff/pending empty.
+Every own check passes on the same layout, the read-back of the hand-off
+views included.
 
 ![Units, macros and upper-layer wiring of the routed slice](doc/emb_slice.png)
 
@@ -120,8 +123,9 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is the slice `emb_slice` at LANES = 4: the RTL of 5252103, the
-flow and constraints of 15a293a, and the layout of run C6 built from them.
+Release 1.0 is the slice `emb_slice` at LANES = 4 in the commit that carries
+these notes: its RTL equals that of 5252103 and its flow and constraints those
+of 15a293a, and the layout is that of run C6, built from them.
 It is a flat hard block of 221.832 x 166.590 um with its pins on the west and
 north edges only, for 32 slices side by side. The targets against C6's
 figures are the table above; every limit is met.
@@ -135,7 +139,11 @@ each one back on C6 and passed them all; doc/integration.rst gives how each
 view is built, its corners, and what rests on the SRAMs' typical-only and
 abstract models (estimates).
 
-What stays open is the list above, with its causes.
+`signoff run signoff/emb_slice.toml --release`, run on the build of C6 in a
+checkout of 15a293a with the renewed runs/signoff.csv, reads `SIGNOFF PASS
+emb_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels`
+(report verdict PASS with the release bars applied). What stays open is the
+list above, with its causes.
 
 ## Layout of the repository
 
