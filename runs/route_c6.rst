@@ -116,8 +116,8 @@ C5's Liberty models put the rising clock-to-output arcs up to 19.1 ps (SS),
 ``set_load`` adds at each port's driver, counted twice: flow/views.tcl read
 the SPEF and then the functional constraints, whose reference-pin lookup
 updates timing while they are read, so the output load set after it stayed
-on the drivers of the SPEF's port nets, and the model's table adds the
-top's own load on top of it. The flow now sets the output load to 0 and
+on the drivers of the SPEF's port nets, and the model's table then adds the
+load that the design reading the model sets on the port. The flow now sets the output load to 0 and
 reads the SPEF again before it writes each model (about 20 seconds a
 corner). The constraints of the views are unchanged, because the check reads
 them too. Three trials before the cause was found left the models unchanged or
