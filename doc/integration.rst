@@ -11,7 +11,10 @@ repository's Makefile. The ports, registers and cycle rules are specified in
 the Gasherbrum-EMB interface.
 
 Figures come from the routed layout of run C6 (flow of commit 15a293a, RTL
-of 5252103), which the sign-off command passed.
+of 5252103), which the sign-off command passed. Run C7, ``make signoff`` at
+commit 615c817 from an empty build folder, built the same layout (final DEF
+and netlist identical byte for byte), and its sign-off run passed with the
+same figures.
 
 Floorplan
 ---------

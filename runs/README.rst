@@ -106,7 +106,7 @@ and the DRC count from detailed routing.
 
    * - C6 ECO round in the chain, Liberty models, release run
      - 5252103 (flow 15a293a)
-     - ``make signoff`` from an empty build folder: every stage, the ECO round (8 buffers, whole layout routed again), GDS, views, sign-off (SIGNOFF PASS, setup +31.6 ps, hold +8.4 ps, insertion delay 309.2 ps) and own checks
+     - ``make signoff`` from an empty build folder at 4158c28: every stage, the ECO round (8 buffers, whole layout routed again), GDS, views, sign-off (failed only ``faults``, for the order of ``make signoff``) and own checks; at 15a293a in the same folder, every stage kept, SIGNOFF PASS (setup +31.6 ps, hold +8.4 ps, insertion delay 309.2 ps)
      - +9.1 after the tree, +10.0 after global route, +32.6 after the ECO round (extracted)
      - 0, 0
      - +8.5 at FF after the tree, +14.0 after global route, +0.4 before and +8.4 after the ECO round (extracted)
@@ -114,6 +114,17 @@ and the DRC count from detailed routing.
      - 14,650 after the first pass, 0 after seven; ECO round 14,844 after the first pass, 0 after seven
      - 21,613 with macros
      - see route_c6.rst
+
+   * - C7 release run from an empty build folder
+     - 5252103 (flow 15a293a, commit 615c817)
+     - ``make signoff`` from an empty build folder at the release commit: every stage, GDS, views, sign-off (SIGNOFF PASS, 30 checks) and own checks; ``--release`` PASS; final DEF and netlist byte for byte C6's
+     - as C6; +31.6 at sign-off
+     - 0, 0
+     - as C6; +8.4 at FF at sign-off
+     - 0
+     - as C6 in both router runs
+     - 21,613 with macros
+     - see release_c7.rst
 
 Cell counts include the seven macros at synthesis and exclude taps after
 placement.
@@ -130,3 +141,4 @@ Records
 * `Trimmed padding, leaf reach and hold at FF alone <route_c4.rst>`_ (C4)
 * `Macro gap, clock slot, useful skew and resistance-aware layers <route_c5.rst>`_ (C5)
 * `ECO round in the chain, Liberty models and the release run <route_c6.rst>`_ (C6)
+* `Release run from an empty build folder <release_c7.rst>`_ (C7)

@@ -247,9 +247,11 @@ the same build with the renewed runs/signoff.csv:
 Not run
 -------
 
-No ``make signoff`` at 15a293a started from an empty build folder; the one
-from an empty folder ran at 4158c28, and the two commits differ only in the
-order of that target's prerequisites. The logs of the trial that routed only
+No ``make signoff`` at 15a293a started from an empty build folder within
+this run; the one from an empty folder ran at 4158c28, and the two commits
+differ only in the order of that target's prerequisites. Run C7
+(release_c7.rst) is that run, at 615c817, whose flow equals 15a293a's; it
+passed and gave the same layout. The logs of the trial that routed only
 the changed nets were not kept. Hold in the shift mode is repaired by the
 flow without the registers behind clock gates (OpenSTA leaves them untimed
 there), and sign-off reads them at +8.4 ps at FF, the same as in ``func``.

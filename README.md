@@ -9,44 +9,46 @@ block on a second, asynchronous clock. The block is implemented flat on ASAP7
 at 850 MHz (SS, 0.63 V, 100 C) with seven SRAM macros and about 50,000 placed
 standard cells, using the project's own Yosys and OpenROAD Tcl flow.
 
-The design is signed off. Run C6 built it from an empty build folder with
-`make signoff`: every stage to GDS, the hand-off views, the whole sign-off
-run and the own checks. That sign-off run failed only its `faults` check, for
-a fault in the order of `make signoff` itself (see Open); with that fixed,
-`make signoff` in the same build folder kept every stage, and its sign-off
-run reads `SIGNOFF PASS emb_slice: 30 passed`, with signoff/pending empty.
-Every own check passes on the same layout, the read-back of the hand-off
-views included.
+The design is signed off. Run C7 built it with `make signoff` in a clean
+checkout of commit 615c817 from an empty build folder: every stage to GDS,
+the hand-off views, the whole sign-off run and the own checks, in one
+command of 4 h 17 min. Its sign-off run reads `SIGNOFF PASS emb_slice: 30
+passed`, with signoff/pending empty, and every own check passes on the same
+layout, the read-back of the hand-off views included. C7 repeated run C6 to
+the byte in the final DEF and netlist.
 
 ![Units, macros and upper-layer wiring of the routed slice](doc/emb_slice.png)
 
 ## Targets and results
 
-Figures come from run C6: the RTL of commit 5252103 and the flow of commit
-15a293a (runs/README.rst, runs/route_c6.rst), its sign-off run, recorded in
-runs/signoff.csv, and the own checks on the same build. Commits after
-15a293a change only documents, runs/signoff.csv and the pictures.
+Figures come from run C7 (runs/release_c7.rst): `make signoff` at commit
+615c817 from an empty build folder, with the RTL of commit 5252103 and the
+flow of commit 15a293a, its sign-off run and the own checks on the same
+build. They equal those of run C6 (runs/route_c6.rst), which built the same
+layout and whose sign-off run renewed runs/signoff.csv. Commits after
+15a293a change only documents, runs/signoff.csv, the run records and the
+pictures.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at 850 MHz, SS, with OCV | slack >= 0 | +31.6 ps in func, +819.7 ps in shift (sign-off, extracted parasitics) | C6, sign-off run |
+| Setup at 850 MHz, SS, with OCV | slack >= 0 | +31.6 ps in func, +819.7 ps in shift (sign-off, extracted parasitics) | C7, sign-off run |
 | Hold at SS, TT and FF | slack >= 0 | +25.2 ps at SS, +16.4 ps at TT, +8.4 ps at FF, the same in func and shift | same run |
 | Hit throughput | 100% of one row per 16/LANES cycles | 100.0% | bench `hits`, same run |
 | Sustained workload (90% hits, fills after 200 cycles) | >= 80% | 91.4% | bench `workload`, same run |
-| SLVT share of cells | <= 35% | 0% of 62,294 cells (own script) | C6 |
-| Core clock insertion delay | <= 350 ps | 309.2 ps at SS, 228.0 ps at TT, 185.6 ps at FF, latest sink misses/m0_ce_q at SS, mean 274.7 ps at SS (own script) | C6 |
-| Idle standard-cell power against full load | <= 15% | 13.80% (idle 1.418 mW, load 10.279 mW; own script, TT, extracted parasitics, gate-level activity of the bench's idle and workload runs on the final netlist, 99.2% of pins annotated) | C6 |
-| Static IR drop per rail | <= 3% | 2.89% (20.3 mV) on VDD, 2.66% (18.6 mV) on VSS (sign-off ir check, feed points at 50 um per rail) | C6, sign-off run |
-| Clock-pin slew at TT | <= 60 ps | 27.0 ps at worst (sign-off clocks check) | C6, sign-off run |
-| Die area at RTL freeze | <= 36,955 um2 | 36,955.0 um2, die 221.832 x 166.590 um (sign-off goals) | C6, sign-off run |
-| Utilization at the floorplan, 4:3 outline | 54% | 53.90%, core 219.672 x 164.970 um | C6 floorplan |
-| Placed standard cells | about 50,000 | 48,522 at synthesis, 62,294 placed with repair and clock buffers, at LANES = 4 | C6 |
-| Scan | 16 balanced chains | 16 chains of 514 to 515 flip-flops (8,239), shifted intact through every chain of the final netlist (own script); four-state reset check passes on it | C6 |
-| Routing | no fault | none (router after the ECO round, and sign-off routing, DRC and LVS checks) | C6, sign-off run |
+| SLVT share of cells | <= 35% | 0% of 62,294 cells (own script) | C7 |
+| Core clock insertion delay | <= 350 ps | 309.2 ps at SS, 228.0 ps at TT, 185.6 ps at FF, latest sink misses/m0_ce_q at SS, mean 274.7 ps at SS (own script) | C7 |
+| Idle standard-cell power against full load | <= 15% | 13.80% (idle 1.418 mW, load 10.279 mW; own script, TT, extracted parasitics, gate-level activity of the bench's idle and workload runs on the final netlist, 99.2% of pins annotated) | C7 |
+| Static IR drop per rail | <= 3% | 2.89% (20.3 mV) on VDD, 2.66% (18.6 mV) on VSS (sign-off ir check, feed points at 50 um per rail) | C7, sign-off run |
+| Clock-pin slew at TT | <= 60 ps | 27.0 ps at worst (sign-off clocks check) | C7, sign-off run |
+| Die area at RTL freeze | <= 36,955 um2 | 36,955.0 um2, die 221.832 x 166.590 um (sign-off goals) | C7, sign-off run |
+| Utilization at the floorplan, 4:3 outline | 54% | 53.90%, core 219.672 x 164.970 um | C7 floorplan |
+| Placed standard cells | about 50,000 | 48,522 at synthesis, 62,294 placed with repair and clock buffers, at LANES = 4 | C7 |
+| Scan | 16 balanced chains | 16 chains of 514 to 515 flip-flops (8,239), shifted intact through every chain of the final netlist (own script); four-state reset check passes on it | C7 |
+| Routing | no fault | none (router after the ECO round, and sign-off routing, DRC and LVS checks) | C7, sign-off run |
 | Bench coverage | 90% lines and branches | 100% of lines and branches, five exclusions with reasons | same run |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 caught; the survivors are proved unobservable at LANES = 4 (`make proofs`) | same run |
 
-The project's own margins, aimed at beyond the limits, are met on C6: setup
+The project's own margins, aimed at beyond the limits, are met on C7 (and C6): setup
 +31.6 ps against an aim of +15 ps, hold at least +8.4 ps against +5 ps at SS
 and FF in both modes, and an insertion delay of 309.2 ps against 330 ps.
 
@@ -78,11 +80,11 @@ changed) and took hold at FF from +0.4 to +8.4 ps; the router ended clean and
 sign-off passed the layout. A second round on its output found nothing to
 fix, changed no net and read the same figures (runs/route_c6.rst).
 
-In C6's sign-off run every check passes: lock, size, structure, design, bench,
-crossings, coverage, mutants, equivalence, placement, grid, LVS, electrical,
-parasitics, corners, slack, power, gate-level simulation, exceptions,
-constraints, clocks, SDC, macros, IR drop, routing, DRC, RTL, goals, faults
-and record (30 checks; frozen, antenna, rebuilt and levels do not apply to
+In C7's sign-off run, as in C6's, every check passes: lock, size,
+structure, design, bench, crossings, coverage, mutants, equivalence,
+placement, grid, LVS, electrical, parasitics, corners, slack, power,
+gate-level simulation, exceptions, constraints, clocks, SDC, macros, IR
+drop, routing, DRC, RTL, goals, faults and record (30 checks; frozen, antenna, rebuilt and levels do not apply to
 this configuration).
 
 RTL freeze was declared at commit ee8717f, with a core of 219.672 x 164.970 um
@@ -94,13 +96,6 @@ from 16.07% to 13.96% of load.
 
 Open:
 
-- `make signoff` from the empty build folder ran at commit 4158c28, and its
-  sign-off run failed one check, `faults`: the clean run of the `busy_idle`
-  entry found no gate-level activity, which only the own checks had built,
-  after the sign-off run. Commit 15a293a builds the activity first, and
-  `make signoff` at 15a293a then ran in the same build folder: every stage
-  was kept by its content hash, and its sign-off run passed. No run of
-  `make signoff` at 15a293a started from an empty build folder.
 - In OpenSTA the shift constraints leave the registers behind clock gates
   without a clock, because `scan_en` held at 1 also holds each gate's test
   enable and OpenSTA passes no clock edge through a gate held open that way.
@@ -117,17 +112,17 @@ Open:
   (afc5000). Sign-off runs the bench at one seed.
 - The lane groups are larger than the plan's estimate (about 11,000 cells each
   at LANES = 4), and the miss control is 13,852 cells against the plan's 3,500.
-- On this machine C6's detailed route took 96 minutes and the ECO round 75,
-  so `make signoff` takes about four and a half hours from an empty build
-  folder.
+- On this machine C7's detailed route took 79 minutes and the ECO round 78,
+  and `make signoff` took 4 h 17 min from an empty build folder.
 
 ## Release 1.0
 
 Release 1.0 is the slice `emb_slice` at LANES = 4 in the commit that carries
 these notes: its RTL equals that of 5252103 and its flow and constraints those
-of 15a293a, and the layout is that of run C6, built from them.
+of 15a293a, and the layout is that of run C7, built from them at commit
+615c817 from an empty build folder (the same layout as run C6).
 It is a flat hard block of 221.832 x 166.590 um with its pins on the west and
-north edges only, for 32 slices side by side. The targets against C6's
+north edges only, for 32 slices side by side. The targets against C7's
 figures are the table above; every limit is met.
 
 The hand-off views, built by `make gds` and `make views` from the final
@@ -135,14 +130,15 @@ database: the GDS (`build/flow/6_final.gds`, SRAMs as empty cells), the
 abstract LEF, Liberty models at SS, TT and FF (mode `func`, without derates,
 with the insertion delay as clock-tree arcs), the final netlist with its scan
 chains, its SPEF, and the SDC of `func` and `shift`. `make views-check` read
-each one back on C6 and passed them all; doc/integration.rst gives how each
+each one back on C7 and passed them all; doc/integration.rst gives how each
 view is built, its corners, and what rests on the SRAMs' typical-only and
 abstract models (estimates).
 
-`signoff run signoff/emb_slice.toml --release`, run on the build of C6 in a
-checkout of 15a293a with the renewed runs/signoff.csv, reads `SIGNOFF PASS
-emb_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels`
-(report verdict PASS with the release bars applied). What stays open is the
+`signoff run signoff/emb_slice.toml --release`, run on C7's build in its
+clean checkout of 615c817, reads `SIGNOFF PASS emb_slice: 30 passed; not
+applicable: frozen, antenna, rebuilt, levels` (report verdict PASS with the
+release bars applied); the same command on C6's build at 15a293a had read
+the same. What stays open is the
 list above, with its causes.
 
 ## Layout of the repository
