@@ -14,6 +14,7 @@ include scripts/gatesim.mk
 include scripts/checks.mk
 include scripts/views_check.mk
 include formal/formal.mk
+include eco/eco.mk
 
 # reference model and protocol models
 pytest:

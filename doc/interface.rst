@@ -679,13 +679,19 @@ Transfers
 
 The slave takes an address phase at a rising edge of ``hclk`` with ``hsel``,
 ``hready`` and ``htrans[1]`` high. IDLE and BUSY transfers get a zero-wait OKAY
-response and have no effect. Only 32-bit, word-aligned transfers are served.
+response and have no effect. Only 32-bit, word-aligned transfers to mapped offsets are served.
 A transfer with ``hsize`` other than 3'b010 or with ``haddr[1:0]`` not zero
-gets an ERROR response and has no effect. While the core is in reset or
-initializing, every transfer gets an ERROR response, as described under
-Resets. These ERROR responses start in the first cycle of the data phase and
-take the two cycles of AHB-Lite, with ``hreadyout`` low and ``hresp`` high in
-the first and both high in the second.
+gets an ERROR response and has no effect. From release 1.1, so does a
+transfer to a word offset that the register map does not list at the built
+``LANES`` (an unmapped offset, given under Mapped and unmapped offsets). While
+the core is in reset or initializing, every transfer gets an ERROR response,
+as described under Resets. These ERROR responses start in the first cycle of
+the data phase and take the two cycles of AHB-Lite, with ``hreadyout`` low and
+``hresp`` high in the first and both high in the second. The slave takes no
+address phase in the first cycle, because ``hready`` is low there, and takes
+one in the second cycle as at any other edge with ``hready`` high: a transfer
+whose address phase falls in the second cycle of an ERROR response is served,
+or answered with ERROR, by its own address and size alone.
 
 A served transfer waits, with ``hreadyout`` low, until the core side has
 answered through the clock crossing. The request passes a two-stage
@@ -704,9 +710,72 @@ the core when its data phase ends.
 ``hrdata`` holds the data of the last served read until the next one
 completes. It has no reset, so it keeps that value through a fabric reset.
 
-Unmapped addresses read 0 and ignore writes, with an OKAY response. Writes to
-read-only registers are ignored, and write-only registers read 0. Bits not
-listed read 0 and ignore writes.
+Writes to read-only registers are ignored, and write-only registers read 0,
+with an OKAY response. Bits not listed read 0 and ignore writes.
+
+Mapped and unmapped offsets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mapped word offsets are those of the register map below, with SEED[i]
+only for ``i`` < ``LANES``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Registers
+     - ``LANES`` = 4
+     - ``LANES`` = 8
+   * - ID, CONFIG
+     - 0x000, 0x004
+     - 0x000, 0x004
+   * - FLUSH, STATUS
+     - 0x010, 0x014
+     - 0x010, 0x014
+   * - SEED[i]
+     - 0x020 to 0x02C
+     - 0x020 to 0x03C
+   * - Counters, COUNT_CLEAR
+     - 0x040 to 0x060
+     - 0x040 to 0x060
+   * - DBG_SLOT
+     - 0x0C0
+     - 0x0C0
+   * - DBG_ROW[e]
+     - 0x100 to 0x13C
+     - 0x100 to 0x13C
+   * - TAG[s][w]
+     - 0x800 to 0xFFC
+     - 0x800 to 0xFFC
+   * - Mapped words
+     - 546 of 1,024
+     - 550 of 1,024
+
+Every other word offset is unmapped: 0x008, 0x00C, 0x018, 0x01C, 0x030 to
+0x03C at ``LANES`` = 4, 0x064 to 0x0BC, 0x0C4 to 0x0FC and 0x140 to 0x7FC.
+The decode reads ``haddr[11:2]`` only, so the byte lanes within a word do not
+change whether it is mapped.
+
+From release 1.1, a transfer (NONSEQ or SEQ) to an unmapped offset completes
+with the two-cycle ERROR response and has no effect: no register, counter,
+seed, flush or debug state changes, no request reaches the core, and
+``hrdata`` keeps the data of the last served read. In release 1.0 such a
+transfer was served with an OKAY response: a read returned 0 and a write was
+ignored. IDLE and BUSY transfers to any offset get the zero-wait OKAY
+response in both releases.
+
+Where two ERROR causes meet (an unmapped offset with a wrong size or a
+misaligned address, or any of them while the core is in reset or
+initializing), the response is the same two-cycle ERROR and the transfer has
+no effect, so no cause takes precedence over another. In particular, an
+unmapped transfer gets ERROR at every point of a core reset and of the
+initialization walk, including the edges near either end at which a mapped
+transfer can get either response. During a fabric reset an address phase is
+ignored, whatever its offset, as given under Fabric reset, and an ERROR
+response in progress when a fabric reset begins is cut off with the rest of
+the slave's state. The first transfer after a fabric reset ends is decoded
+like any other, and an unmapped one gets ERROR without waiting for the
+bridge.
 
 Register map
 ~~~~~~~~~~~~
