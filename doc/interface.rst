@@ -679,8 +679,8 @@ Transfers
 
 The slave takes an address phase at a rising edge of ``hclk`` with ``hsel``,
 ``hready`` and ``htrans[1]`` high. IDLE and BUSY transfers get a zero-wait OKAY
-response and have no effect. Only 32-bit, word-aligned transfers to mapped offsets are served.
-A transfer with ``hsize`` other than 3'b010 or with ``haddr[1:0]`` not zero
+response and have no effect. Only 32-bit, word-aligned transfers are served, and from release 1.1 only
+those to mapped offsets. A transfer with ``hsize`` other than 3'b010 or with ``haddr[1:0]`` not zero
 gets an ERROR response and has no effect. From release 1.1, so does a
 transfer to a word offset that the register map does not list at the built
 ``LANES`` (an unmapped offset, given under Mapped and unmapped offsets). While
@@ -708,7 +708,9 @@ Transfers take effect in the core in AHB order, and a write has taken effect in
 the core when its data phase ends.
 
 ``hrdata`` holds the data of the last served read until the next one
-completes. It has no reset, so it keeps that value through a fabric reset.
+completes. It has no reset, so it keeps that value through a fabric reset,
+except that a served read which the reset cuts off can load its data at edge
+``n + 2`` of the reset, although its data phase never completes.
 
 Writes to read-only registers are ignored, and write-only registers read 0,
 with an OKAY response. Bits not listed read 0 and ignore writes.

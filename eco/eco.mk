@@ -1,6 +1,7 @@
 ECO_BUILD ?= build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_FLOW := $(ECO_BUILD)/flow
+ECO_SYNTH := $(ECO_BUILD)/synth
 ECO_CONFIG := signoff/emb_slice_eco1.toml
 
 .PHONY: eco-sources eco-synth
@@ -30,4 +31,85 @@ eco-sources: $(ECO_SRC)/rtl/ahb_slave.sv $(ECO_SRC)/tb/emb_slice_tb.sv
 # the patched RTL's synthesis, by the release's synthesis script; it is the reference of the ECO
 # and the netlist that sign-off's equivalence check proves the ECO layout against
 eco-synth: $(ECO_SRC)/rtl/ahb_slave.sv
-	$(MAKE) synth FLOW_BUILD=$(ECO_FLOW) FLOW_RTL="$(addprefix $(ECO_SRC)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv))))"
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_SYNTH) FLOW_RTL="$(addprefix $(ECO_SRC)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv))))"
+
+ECO_START := $(FLOW_BUILD)/6_final.odb
+ECO_FILL_MARGIN ?= 3
+ECO_ENV = FLOW_BUILD=$(ECO_FLOW) LANES=$(LANES) ECO_START=build/flow/6_final.odb ECO_FILL_MARGIN=$(ECO_FILL_MARGIN) TMPDIR=/tmp
+ECO_FINAL := $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.spef $(ECO_FLOW)/6_final.def
+# sub-makes on the ECO layout: its final files are taken as they are, and the release's own rules
+# for them never run in the ECO folder
+ECO_MAKE = $(MAKE) $(foreach file,$(ECO_FINAL),-o $(file)) FLOW_BUILD=$(ECO_FLOW)
+ECO_CHECKS_VARS = VIEWS_BUILD=$(ECO_BUILD)/views VIEWS_CHECK_BUILD=$(ECO_BUILD)/views_check \
+  GATESIM_NETLIST=$(ECO_FLOW)/6_final.v GATESIM_BUILD=$(ECO_BUILD)/gatesim GATESIM_TB=$(ECO_SRC)/tb \
+  POWER_LOAD_VCD=$(ECO_BUILD)/gatesim/activity_load.vcd POWER_LOAD_WINDOW=$(ECO_BUILD)/gatesim/activity_load.window \
+  POWER_IDLE_VCD=$(ECO_BUILD)/gatesim/activity_idle.vcd POWER_IDLE_WINDOW=$(ECO_BUILD)/gatesim/activity_idle.window
+
+.PHONY: eco1 eco1-patch eco1-edit eco1-route eco1-final eco1-gds eco1-views eco1-activity eco1-checks eco1-signoff
+
+ifneq ($(FLOW_BUILD),$(ECO_FLOW))
+
+eco1: eco1-gds eco1-views
+eco1-patch: $(ECO_FLOW)/eco_patch.tcl
+eco1-edit: $(ECO_FLOW)/eco_1_edit.odb
+eco1-route: $(ECO_FLOW)/eco_2_route.odb
+eco1-final: $(ECO_FLOW)/6_final.odb
+
+$(ECO_SYNTH)/1_synth.v: $(ECO_SRC)/rtl/ahb_slave.sv flow_force
+	@$(MAKE) --no-print-directory eco-synth
+
+$(ECO_SYNTH)/1_synth_flat.hash: $(ECO_SYNTH)/1_synth.v eco/flatten.tcl $(FLOW_COMMON) flow_force
+	$(call flow_stamp)
+$(ECO_SYNTH)/1_synth_flat.v: $(ECO_SYNTH)/1_synth_flat.hash
+	$(call flow_run,env FLOW_BUILD=$(ECO_SYNTH) $(OPENROAD),eco/flatten.tcl,$(ECO_SYNTH)/1_synth_flat.log)
+
+# the netlist difference, proved by a miter before any edit
+$(ECO_FLOW)/eco_patch.hash: $(FLOW_BUILD)/6_final.v $(ECO_SYNTH)/1_synth_flat.v eco/netlist_patch.py scripts/scan_shift.py flow_force
+	$(call flow_stamp)
+$(ECO_FLOW)/eco_patch.tcl: $(ECO_FLOW)/eco_patch.hash
+	$(call flow_run,python3,eco/netlist_patch.py $(FLOW_BUILD)/6_final.v $(ECO_SYNTH)/1_synth_flat.v \
+	  --tcl $@ --report $(ECO_FLOW)/eco_patch.json,$(ECO_FLOW)/eco_patch.log)
+
+$(ECO_FLOW)/eco_1_edit.hash: $(ECO_START) $(ECO_FLOW)/eco_patch.tcl eco/edit.tcl flow/config.tcl $(FLOW_SETTINGS)/final.tcl flow_force
+	$(call flow_stamp,$(ECO_FILL_MARGIN))
+$(ECO_FLOW)/eco_1_edit.odb: $(ECO_FLOW)/eco_1_edit.hash
+	$(call flow_run,env $(ECO_ENV) $(OPENROAD),eco/edit.tcl,$(ECO_FLOW)/eco_1_edit.log)
+
+$(ECO_FLOW)/eco_2_route.hash: $(ECO_FLOW)/eco_1_edit.odb eco/route.tcl flow/config.tcl $(FLOW_SETTINGS)/route.tcl $(FLOW_SETTINGS)/drt.tcl flow_force
+	$(call flow_stamp)
+$(ECO_FLOW)/eco_2_route.odb: $(ECO_FLOW)/eco_2_route.hash
+	$(call flow_run,env $(ECO_ENV) $(OPENROAD),eco/route.tcl,$(ECO_FLOW)/eco_2_route.log)
+
+$(ECO_FLOW)/6_final.hash: $(ECO_FLOW)/eco_2_route.odb eco/final.tcl $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SDC) flow_force
+	$(call flow_stamp)
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_final.hash
+	$(call flow_run,env $(ECO_ENV) $(OPENROAD),eco/final.tcl,$(ECO_FLOW)/6_final.log)
+$(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.spef $(ECO_FLOW)/6_final.def: $(ECO_FLOW)/6_final.odb ;
+
+# GDS, picture and hand-off views by the release's own rules, in the ECO folder
+eco1-gds: $(ECO_FLOW)/6_final.odb
+	@$(ECO_MAKE) --no-print-directory gds
+eco1-views: $(ECO_FLOW)/6_final.odb
+	@$(ECO_MAKE) --no-print-directory views VIEWS_BUILD=$(ECO_BUILD)/views
+eco1-activity: $(ECO_BUILD)/gatesim/activity.hash
+$(ECO_BUILD)/gatesim/activity.hash: $(ECO_FLOW)/6_final.v $(ECO_SRC)/tb/emb_slice_tb.sv $(GATESIM_MODELS) scripts/scan_shift.py flow_force
+	@mkdir -p $(ECO_BUILD)/gatesim
+	@{ sha256sum $(filter-out flow_force,$^) $(ECO_SRC)/tb/emb_pkg.sv $(ECO_SRC)/tb/gate/activity_tb.sv; } | sha256sum > $@.new
+	@if cmp -s $@.new $@ && test -s $(ECO_BUILD)/gatesim/activity_idle.vcd; then rm $@.new; else \
+	  $(ECO_MAKE) --no-print-directory $(ECO_CHECKS_VARS) activity && mv $@.new $@; fi
+
+# every own check on the ECO layout; any failing fails the target
+eco1-checks: eco1-activity
+	@$(ECO_MAKE) --no-print-directory -k $(ECO_CHECKS_VARS) own-checks
+
+eco1-signoff: eco1 eco1-activity eco-sources
+	@status=0; signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/emb_slice_eco1 || status=1; \
+	  $(MAKE) --no-print-directory eco1-checks || status=1; exit $$status
+
+else
+
+# the release chain never runs in the ECO folder
+$(ECO_FLOW)/2_1_floorplan.odb $(ECO_FLOW)/5_3_eco.odb:
+	@echo "eco: $@ is not built in the ECO folder"; exit 1
+
+endif

@@ -1,6 +1,7 @@
 GATESIM_NETLIST ?= build/flow/6_final.v
 GATESIM_BUILD ?= build/gatesim
 GATESIM_PERIOD_NS ?= 1.176
+GATESIM_TB ?= tb
 GATESIM_MODELS := $(sort $(wildcard tb/models/*.sv))
 GATESIM_CELLS := $(GATESIM_BUILD)/cells.v
 GATESIM_ACTIVITY := $(GATESIM_BUILD)/activity_obj/activity
@@ -28,7 +29,7 @@ scan-shift: $(GATESIM_CELLS)
 # four-state reset from all-X, icarus
 reset-x: $(GATESIM_CELLS)
 	iverilog -g2012 -o $(GATESIM_BUILD)/reset_x.vvp -s reset_x_tb $(GATESIM_CELLS) $(GATESIM_MODELS) \
-	  $(GATESIM_NETLIST) tb/gate/reset_x_tb.sv > $(GATESIM_BUILD)/reset_x_build.log 2>&1 || \
+	  $(GATESIM_NETLIST) $(GATESIM_TB)/gate/reset_x_tb.sv > $(GATESIM_BUILD)/reset_x_build.log 2>&1 || \
 	  { tail -20 $(GATESIM_BUILD)/reset_x_build.log; exit 1; }
 	@start=$$(date +%s); vvp -n $(GATESIM_BUILD)/reset_x.vvp > $(GATESIM_BUILD)/reset_x.txt 2>&1; \
 	  echo "netlist $(GATESIM_NETLIST), icarus run time $$(( $$(date +%s) - start )) s" >> $(GATESIM_BUILD)/reset_x.txt
@@ -36,12 +37,12 @@ reset-x: $(GATESIM_CELLS)
 	@grep -q '^RESET X PASS' $(GATESIM_BUILD)/reset_x.txt
 
 # verilator for the two bench runs, because icarus cannot compile the bench
-$(GATESIM_ACTIVITY): $(GATESIM_CELLS) $(GATESIM_NETLIST) $(GATESIM_MODELS) tb/emb_pkg.sv tb/emb_slice_tb.sv tb/gate/activity_tb.sv
+$(GATESIM_ACTIVITY): $(GATESIM_CELLS) $(GATESIM_NETLIST) $(GATESIM_MODELS) $(GATESIM_TB)/emb_pkg.sv $(GATESIM_TB)/emb_slice_tb.sv $(GATESIM_TB)/gate/activity_tb.sv
 	@mkdir -p $(dir $@)
 	@echo "verilator: gate-level bench, about ten minutes"
 	verilator --binary --timing --trace --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(dir $@) --top-module activity_tb -o activity -j 2 \
-	  $(GATESIM_CELLS) $(GATESIM_MODELS) $(GATESIM_NETLIST) tb/emb_pkg.sv tb/emb_slice_tb.sv tb/gate/activity_tb.sv \
+	  $(GATESIM_CELLS) $(GATESIM_MODELS) $(GATESIM_NETLIST) $(GATESIM_TB)/emb_pkg.sv $(GATESIM_TB)/emb_slice_tb.sv $(GATESIM_TB)/gate/activity_tb.sv \
 	  > $(dir $@)build.log 2>&1 || { tail -20 $(dir $@)build.log; exit 1; }
 
 # name, bench run, window; the dump is cut after the first time stamp past the window

@@ -4,7 +4,7 @@ patience = 4
 
 # the patched RTL's synthesis is the reference that equivalence proves the ECO layout against
 [files]
-synth = "build/eco/flow/1_synth.v"
+synth = "build/eco/synth/1_synth.v"
 odb = "build/eco/flow/6_final.odb"
 gds = "build/eco/flow/6_final.gds"
 

@@ -1,0 +1,239 @@
+#!/usr/bin/env python3
+"""DEF rewrites around an incremental route.
+
+hold: every signal net that the ECO did not change moves into SPECIALNETS, its wiring turned into
+rectangles and vias of exactly the same shapes, so that the router takes it as fixed and routes
+only the changed nets. splice: the changed nets' routing from the router's DEF replaces their
+entries in the edited DEF, whose other nets keep their wiring as it was.
+"""
+import argparse
+import re
+import sys
+
+
+def sections(text):
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    return start, end
+
+
+def net_entries(body):
+    # body between the NETS header line and END NETS: entries start with '- ' and end with ';'
+    entries = []
+    for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", body, flags=re.S | re.M):
+        entries.append((match.group(1), match.group(0)))
+    return entries
+
+
+def lef_widths(paths):
+    widths = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^LAYER (\S+)\s*\n(.*?)^END \1", text, flags=re.S | re.M):
+            body = match.group(2)
+            if re.search(r"TYPE ROUTING", body):
+                width = re.search(r"^\s*WIDTH ([\d.]+)", body, flags=re.M)
+                widths[match.group(1)] = round(float(width.group(1)) * 1000)
+    return widths
+
+
+def via_layers(text, lef_paths):
+    layers = {}
+    vias = text[text.index("\nVIAS "):text.index("\nEND VIAS")] if "\nVIAS " in text else ""
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", vias, flags=re.S | re.M):
+        body = match.group(2)
+        stack = re.search(r"\+ LAYERS (\S+) \S+ (\S+)", body)
+        if stack:
+            layers[match.group(1)] = (stack.group(1), stack.group(2))
+        else:
+            metals = [m for m in re.findall(r"\+ RECT (\S+)", body) if m.startswith("M")]
+            layers[match.group(1)] = (metals[0], metals[-1])
+    for path in lef_paths:
+        with open(path) as handle:
+            lef = handle.read()
+        for match in re.finditer(r"^VIA (\S+).*?\n(.*?)^END \1", lef, flags=re.S | re.M):
+            metals = [m for m in re.findall(r"LAYER (\S+)", match.group(2)) if m.startswith("M")]
+            if match.group(1) not in layers and metals:
+                layers[match.group(1)] = (metals[0], metals[-1])
+    return layers
+
+
+def ndr_widths(text):
+    rules = {}
+    if "\nNONDEFAULTRULES " not in text:
+        return rules
+    body = text[text.index("\nNONDEFAULTRULES "):text.index("\nEND NONDEFAULTRULES")]
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", body, flags=re.S | re.M):
+        rules[match.group(1)] = {layer: int(width) for layer, width in
+                                 re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", match.group(2))}
+    return rules
+
+
+def shapes(entry, widths, vias, rules):
+    """Rectangles and vias of one regular net's wiring."""
+    tokens = re.findall(r"\(|\)|[^\s()]+", entry)
+    rule = None
+    for index, token in enumerate(tokens):
+        if token == "NONDEFAULTRULE":
+            rule = tokens[index + 1]
+    rects = []
+    placed = []
+    i = 0
+    while i < len(tokens) and tokens[i] != "ROUTED":
+        i += 1
+    if i == len(tokens):
+        return rects, placed
+    i += 1
+    while i < len(tokens):
+        layer = tokens[i]
+        i += 1
+        taper = False
+        while tokens[i] in ("TAPER", "TAPERRULE", "STYLE"):
+            if tokens[i] == "TAPER":
+                taper = True
+                i += 1
+            else:
+                raise SystemExit(f"{tokens[i]} in wiring is not handled")
+        width = widths[layer]
+        if rule and not taper and layer in rules.get(rule, {}):
+            width = rules[rule][layer]
+        points = []
+        x = y = None
+
+        def flush():
+            half = width // 2
+            for (x1, y1, e1), (x2, y2, e2) in zip(points, points[1:]):
+                if x1 == x2:
+                    (low, low_ext), (high, high_ext) = sorted([(y1, e1), (y2, e2)])
+                    rects.append((layer, x1 - half, low - low_ext, x1 + half, high + high_ext))
+                elif y1 == y2:
+                    (low, low_ext), (high, high_ext) = sorted([(x1, e1), (x2, e2)])
+                    rects.append((layer, low - low_ext, y1 - half, high + high_ext, y1 + half))
+                else:
+                    raise SystemExit("diagonal wire")
+
+        while i < len(tokens) and tokens[i] not in ("NEW", ";", "+"):
+            token = tokens[i]
+            if token == "(":
+                values = []
+                i += 1
+                while tokens[i] != ")":
+                    values.append(tokens[i])
+                    i += 1
+                i += 1
+                x = x if values[0] == "*" else int(values[0])
+                y = y if values[1] == "*" else int(values[1])
+                points.append((x, y, int(values[2]) if len(values) == 3 else width // 2))
+            elif token == "RECT":
+                if tokens[i + 1] != "(":
+                    raise SystemExit("RECT without offsets")
+                dx1, dy1, dx2, dy2 = (int(v) for v in tokens[i + 2:i + 6])
+                i += 7
+                rects.append((layer, x + dx1, y + dy1, x + dx2, y + dy2))
+            elif token in ("VIRTUAL", "MASK"):
+                raise SystemExit(f"{token} in wiring is not handled")
+            else:
+                if token not in vias:
+                    raise SystemExit(f"unknown via {token}")
+                flush()
+                placed.append((token, x, y))
+                bottom, top = vias[token]
+                layer = top if layer == bottom else bottom
+                width = widths[layer]
+                if rule and not taper and layer in rules.get(rule, {}):
+                    width = rules[rule][layer]
+                points = [(x, y, width // 2)]
+                i += 1
+        flush()
+        if i < len(tokens) and tokens[i] == "NEW":
+            i += 1
+            continue
+        break
+    return rects, placed
+
+
+def hold(args):
+    with open(args.input) as handle:
+        text = handle.read()
+    changed = set(open(args.nets).read().split())
+    widths = lef_widths(args.lef)
+    vias = via_layers(text, args.lef)
+    rules = ndr_widths(text)
+    start, end = sections(text)
+    header_end = text.index("\n", start + 1)
+    kept = []
+    special = []
+    shape_count = 0
+    for name, entry in net_entries(text[header_end:end]):
+        if name in changed:
+            kept.append(entry)
+            continue
+        rects, placed = shapes(entry, widths, vias, rules)
+        shape_count += len(rects) + len(placed)
+        head = entry[:entry.index("+ ROUTED")] if "+ ROUTED" in entry else entry.rstrip().rstrip(";")
+        head = re.sub(r"\+ NONDEFAULTRULE \S+", "", head).rstrip()
+        wiring = [f"+ RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )" for layer, x1, y1, x2, y2 in rects]
+        wiring += [f"+ ROUTED {vias[via][0]} 0 ( {x} {y} ) {via}" for via, x, y in placed]
+        special.append(head + "".join(f"\n      {line}" for line in wiring) + " ;")
+    snet_start = text.index("\nSPECIALNETS ")
+    snet_header_end = text.index("\n", snet_start + 1)
+    count = int(re.match(r"\nSPECIALNETS (\d+)", text[snet_start:]).group(1))
+    snet_end = text.index("\nEND SPECIALNETS", snet_start)
+    if not snet_end < start:
+        raise SystemExit("SPECIALNETS must come before NETS")
+    out = (text[:snet_start] + f"\nSPECIALNETS {count + len(special)} ;" + text[snet_header_end:snet_end] +
+           "\n" + "\n".join(special) + text[snet_end:start] + f"\nNETS {len(kept)} ;\n" + "\n".join(kept) +
+           text[end:])
+    with open(args.output, "w") as handle:
+        handle.write(out)
+    print(f"hold: {len(special)} nets held as special wiring ({shape_count} shapes), {len(kept)} nets left to route")
+
+
+def splice(args):
+    with open(args.input) as handle:
+        text = handle.read()
+    with open(args.routed) as handle:
+        routed_text = handle.read()
+    changed = set(open(args.nets).read().split())
+    start, end = sections(routed_text)
+    routed = dict(net_entries(routed_text[routed_text.index("\n", start + 1):end]))
+    start, end = sections(text)
+    header_end = text.index("\n", start + 1)
+    entries = net_entries(text[header_end:end])
+    out = []
+    replaced = 0
+    for name, entry in entries:
+        if name in changed:
+            if name not in routed:
+                raise SystemExit(f"changed net {name} is missing from the routed DEF")
+            out.append(routed[name])
+            replaced += 1
+        else:
+            out.append(entry)
+    if replaced != len(changed):
+        raise SystemExit(f"{len(changed) - replaced} changed nets are not in the edited DEF")
+    with open(args.output, "w") as handle:
+        handle.write(text[:header_end] + "\n" + "\n".join(out) + text[end:])
+    print(f"splice: {replaced} routed nets replaced, {len(entries) - replaced} nets kept as they were")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="mode", required=True)
+    first = sub.add_parser("hold")
+    first.add_argument("input")
+    first.add_argument("nets")
+    first.add_argument("output")
+    first.add_argument("--lef", nargs="+", required=True)
+    second = sub.add_parser("splice")
+    second.add_argument("input")
+    second.add_argument("routed")
+    second.add_argument("nets")
+    second.add_argument("output")
+    args = parser.parse_args()
+    hold(args) if args.mode == "hold" else splice(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
