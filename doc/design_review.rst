@@ -258,3 +258,80 @@ P1 to P3 (run records, route_c5) and C6 for P4 (route_c6).
        writes its database before it extracts its output.
      - C6's ECO round (8 buffers, 18 nets, routed clean) and its sign-off
        run; a second round on its output (run records, route_c6)
+
+ECO 1
+-----
+
+Release 1.1 answers a transfer to an unmapped offset with the ERROR
+response (Gasherbrum-EMB interface, AHB-Lite registers). The change was
+made as a functional ECO on the routed database of release 1.0, and each
+hazard of it is listed with the test that covers it. The testbench runs are
+those of the patched bench in eco/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ERROR response takes two cycles, and AHB-Lite pipelines the next
+       address phase into the second one. A slave that decodes that phase
+       only from IDLE, or that holds ``hreadyout`` low one cycle too long,
+       loses or delays the transfer behind an unmapped one, and a mapped
+       transfer ahead of an unmapped one can leave its response on the bus.
+     - Serious
+     - The slave leaves ERROR for IDLE at the edge that ends the first
+       cycle, so the phase sampled at the end of the second cycle is decoded
+       by its own address and size.
+     - ``ahb`` (unmapped after unmapped, mapped after unmapped and unmapped
+       after mapped, pipelined; NONSEQ and SEQ bursts of the sweep)
+   * - E2
+     - An unmapped transfer meets a reset: in the first cycle after the
+       fabric reset ends, while the bridge still closes an aborted access, or
+       during a core reset and the initialization walk, where a mapped
+       transfer may get either response.
+     - Serious
+     - The decode does not depend on the bridge or the core's ready status,
+       so an unmapped transfer gets ERROR in one wait state in every case,
+       and a fabric reset clears an ERROR response in progress.
+     - ``fabric_reset`` (ten resets, an unmapped transfer taken at edge
+       ``m + 2``), ``core_reset`` (unmapped transfers through three resets,
+       near both ends of the window)
+   * - E3
+     - The map depends on ``LANES``: SEED[4] to SEED[7] (0x030 to 0x03C) are
+       mapped at 8 and unmapped at 4. A decode written for one size answers
+       the other wrongly, and an unmapped write that reached the core would
+       change a seed or start a flush.
+     - Serious
+     - The decode takes ``LANES`` from the top, and a transfer that gets
+       ERROR loads no address and raises no request.
+     - ``ahb`` (every word from 0x000 to 0xFFC read and written, with the
+       count of mapped words checked against the map at the built size, and
+       every register and counter read back); the unit bench of the AHB
+       slave at ``LANES`` = 4 and 8
+   * - E4
+     - A functional patch that misses an endpoint, or reuses a net that
+       differs from the reference in a few input patterns: random
+       simulation of the two netlists met the difference at ``error_q`` in
+       one pattern of 32,768.
+     - Serious
+     - The changed endpoints come from a miter of the routed netlist and the
+       patched RTL's synthesis, each output settled by SAT, and the patched
+       netlist is proved against the reference in the same way before any
+       edit.
+     - The netlist patch's own proof, and sign-off's equivalence check on
+       the ECO layout
+   * - E5
+     - The router, given the edited database, rips up and reroutes nets
+       across the whole die: its first pass had reached 10% after 4.5
+       minutes.
+     - Moderate
+     - The router works on a copy in which every unchanged net is held as
+       fixed special wiring, and only the changed nets' wiring is written
+       back into the edited database.
+     - The route stage's comparison of every net with its source, and
+       sign-off's frozen check (``nets_rerouted``)

@@ -47,7 +47,7 @@ ECO_CHECKS_VARS = VIEWS_BUILD=$(ECO_BUILD)/views VIEWS_CHECK_BUILD=$(ECO_BUILD)/
 
 .PHONY: eco1 eco1-patch eco1-edit eco1-route eco1-final eco1-gds eco1-views eco1-activity eco1-checks eco1-signoff
 
-ifneq ($(FLOW_BUILD),$(ECO_FLOW))
+ifeq ($(FLOW_BUILD),build/flow)
 
 eco1: eco1-gds eco1-views
 eco1-patch: $(ECO_FLOW)/eco_patch.tcl
@@ -55,11 +55,11 @@ eco1-edit: $(ECO_FLOW)/eco_1_edit.odb
 eco1-route: $(ECO_FLOW)/eco_2_route.odb
 eco1-final: $(ECO_FLOW)/6_final.odb
 
-$(ECO_SYNTH)/1_synth.v: $(ECO_SRC)/rtl/ahb_slave.sv flow_force
-	@$(MAKE) --no-print-directory eco-synth
-
-$(ECO_SYNTH)/1_synth_flat.hash: $(ECO_SYNTH)/1_synth.v eco/flatten.tcl $(FLOW_COMMON) flow_force
-	$(call flow_stamp)
+# the reference synthesis is made by a sub-make of the release's synthesis rule, so its stamp is
+# written here by hand
+$(ECO_SYNTH)/1_synth_flat.hash: eco-synth eco/flatten.tcl $(FLOW_COMMON) flow_force
+	@{ sha256sum $(ECO_SYNTH)/1_synth.v $(filter-out eco-synth flow_force,$^); echo; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(ECO_SYNTH)/1_synth_flat.v: $(ECO_SYNTH)/1_synth_flat.hash
 	$(call flow_run,env FLOW_BUILD=$(ECO_SYNTH) $(OPENROAD),eco/flatten.tcl,$(ECO_SYNTH)/1_synth_flat.log)
 
@@ -75,7 +75,7 @@ $(ECO_FLOW)/eco_1_edit.hash: $(ECO_START) $(ECO_FLOW)/eco_patch.tcl eco/edit.tcl
 $(ECO_FLOW)/eco_1_edit.odb: $(ECO_FLOW)/eco_1_edit.hash
 	$(call flow_run,env $(ECO_ENV) $(OPENROAD),eco/edit.tcl,$(ECO_FLOW)/eco_1_edit.log)
 
-$(ECO_FLOW)/eco_2_route.hash: $(ECO_FLOW)/eco_1_edit.odb eco/route.tcl flow/config.tcl $(FLOW_SETTINGS)/route.tcl $(FLOW_SETTINGS)/drt.tcl flow_force
+$(ECO_FLOW)/eco_2_route.hash: $(ECO_FLOW)/eco_1_edit.odb eco/route.tcl eco/load_wires.tcl eco/hold_nets.py flow/config.tcl $(FLOW_SETTINGS)/route.tcl $(FLOW_SETTINGS)/drt.tcl flow_force
 	$(call flow_stamp)
 $(ECO_FLOW)/eco_2_route.odb: $(ECO_FLOW)/eco_2_route.hash
 	$(call flow_run,env $(ECO_ENV) $(OPENROAD),eco/route.tcl,$(ECO_FLOW)/eco_2_route.log)
@@ -106,7 +106,7 @@ eco1-signoff: eco1 eco1-activity eco-sources
 	@status=0; signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/emb_slice_eco1 || status=1; \
 	  $(MAKE) --no-print-directory eco1-checks || status=1; exit $$status
 
-else
+else ifeq ($(FLOW_BUILD),$(ECO_FLOW))
 
 # the release chain never runs in the ECO folder
 $(ECO_FLOW)/2_1_floorplan.odb $(ECO_FLOW)/5_3_eco.odb:

@@ -28,10 +28,14 @@ foreach corner [dict keys $corners] {
 report_stage final
 
 # the changed endpoints, at the slow corner for setup and the fast one for hold
-set endpoints [split [string trim [read [open $build/eco_endpoints.txt]]] "\n"]
+# database names escape their brackets, so the pins are found by name rather than by pattern
+set endpoints {}
+foreach name [split [string trim [read [open $build/eco_endpoints.txt]]] "\n"] {
+  lappend endpoints [sta::find_pin $name]
+}
 set slow [lindex [dict keys $corners] 0]
 set fast [lindex [dict keys $corners] end]
-report_checks -path_delay max -scenes $slow -to [get_pins $endpoints] -group_path_count 10 \
+report_checks -path_delay max -scenes $slow -to $endpoints -group_path_count 10 \
   -format full_clock_expanded -digits 1 > $reports/eco_endpoints_setup.txt
-report_checks -path_delay min -scenes $fast -to [get_pins $endpoints] -group_path_count 10 \
+report_checks -path_delay min -scenes $fast -to $endpoints -group_path_count 10 \
   -format full_clock_expanded -digits 1 > $reports/eco_endpoints_hold.txt

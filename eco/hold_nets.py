@@ -3,8 +3,9 @@
 
 hold: every signal net that the ECO did not change moves into SPECIALNETS, its wiring turned into
 rectangles and vias of exactly the same shapes, so that the router takes it as fixed and routes
-only the changed nets. splice: the changed nets' routing from the router's DEF replaces their
-entries in the edited DEF, whose other nets keep their wiring as it was.
+only the changed nets. wires: encoder commands that put the router's wiring of the changed nets
+into the edited database, which keeps its module hierarchy (a database read from DEF has none).
+compare: the database written after that holds exactly that wiring, and every other net's.
 """
 import argparse
 import re
@@ -190,32 +191,85 @@ def hold(args):
     print(f"hold: {len(special)} nets held as special wiring ({shape_count} shapes), {len(kept)} nets left to route")
 
 
-def splice(args):
-    with open(args.input) as handle:
-        text = handle.read()
-    with open(args.routed) as handle:
-        routed_text = handle.read()
+def compare(args):
+    """The written database's wiring: the router's for the changed nets, the edit's for every other."""
     changed = set(open(args.nets).read().split())
-    start, end = sections(routed_text)
-    routed = dict(net_entries(routed_text[routed_text.index("\n", start + 1):end]))
+
+    def entries(path):
+        with open(path) as handle:
+            text = handle.read()
+        start, end = sections(text)
+        return dict(net_entries(text[text.index("\n", start + 1):end]))
+
+    def wiring(entry):
+        return entry[entry.index("+ ROUTED"):] if "+ ROUTED" in entry else ""
+
+    edited, routed, written = entries(args.input), entries(args.routed), entries(args.written)
+    wrong = [name for name in changed if wiring(routed.get(name, "")) != wiring(written.get(name, "-"))]
+    moved = [name for name in edited if name not in changed and edited[name] != written.get(name)]
+    print(f"compare: {len(changed) - len(wrong)} of {len(changed)} changed nets carry the router's wiring, "
+          f"{len(edited) - len(changed) - len(moved)} of {len(edited) - len(changed)} other nets are as edited")
+    if wrong or moved or set(written) != set(edited):
+        raise SystemExit(f"compare: FAIL, changed nets {sorted(wrong)[:5]}, other nets {sorted(moved)[:5]}")
+
+
+def wires(args):
+    """Encoder commands that rebuild the changed nets' routing from the router's DEF in a database."""
+    with open(args.routed) as handle:
+        text = handle.read()
+    changed = open(args.nets).read().split()
     start, end = sections(text)
-    header_end = text.index("\n", start + 1)
-    entries = net_entries(text[header_end:end])
-    out = []
-    replaced = 0
-    for name, entry in entries:
-        if name in changed:
-            if name not in routed:
-                raise SystemExit(f"changed net {name} is missing from the routed DEF")
-            out.append(routed[name])
-            replaced += 1
-        else:
-            out.append(entry)
-    if replaced != len(changed):
-        raise SystemExit(f"{len(changed) - replaced} changed nets are not in the edited DEF")
+    routed = dict(net_entries(text[text.index("\n", start + 1):end]))
+    lines = ["set block [ord::get_db_block]", "set tech [[ord::get_db] getTech]",
+             "set encoder [odb::dbWireEncoder]"]
+    for name in changed:
+        if name not in routed:
+            raise SystemExit(f"changed net {name} is missing from the routed DEF")
+        entry = routed[name]
+        if "NONDEFAULTRULE" in entry:
+            raise SystemExit(f"{name} has a non-default rule, which the encoder commands leave out")
+        tokens = re.findall(r"\(|\)|[^\s()]+", entry)
+        lines.append(f"set net [$block findNet {{{name}}}]")
+        lines.append("if {[$net getWire] ne \"NULL\"} { odb::dbWire_destroy [$net getWire] }")
+        if "ROUTED" not in tokens:
+            continue
+        lines.append("$encoder begin [odb::dbWire_create $net]")
+        i = tokens.index("ROUTED") + 1
+        while i < len(tokens):
+            layer = tokens[i]
+            i += 1
+            if tokens[i] in ("TAPER", "TAPERRULE", "STYLE", "MASK", "VIRTUAL"):
+                raise SystemExit(f"{tokens[i]} in the routed wiring is not handled")
+            lines.append(f"$encoder newPath [$tech findLayer {layer}] ROUTED")
+            x = y = None
+            while i < len(tokens) and tokens[i] not in ("NEW", ";", "+"):
+                token = tokens[i]
+                if token == "(":
+                    values = []
+                    i += 1
+                    while tokens[i] != ")":
+                        values.append(tokens[i])
+                        i += 1
+                    i += 1
+                    x = x if values[0] == "*" else int(values[0])
+                    y = y if values[1] == "*" else int(values[1])
+                    lines.append(f"$encoder addPoint {x} {y}" + (f" {values[2]}" if len(values) == 3 else ""))
+                elif token == "RECT":
+                    lines.append("$encoder addRect " + " ".join(tokens[i + 2:i + 6]))
+                    i += 7
+                else:
+                    lines.append(f"set via [$tech findVia {token}]")
+                    lines.append(f"if {{$via ne \"NULL\"}} {{ $encoder addTechVia $via }} else "
+                                 f"{{ $encoder addVia [$block findVia {token}] }}")
+                    i += 1
+            if i < len(tokens) and tokens[i] == "NEW":
+                i += 1
+                continue
+            break
+        lines.append("$encoder end")
     with open(args.output, "w") as handle:
-        handle.write(text[:header_end] + "\n" + "\n".join(out) + text[end:])
-    print(f"splice: {replaced} routed nets replaced, {len(entries) - replaced} nets kept as they were")
+        handle.write("\n".join(lines) + "\n")
+    print(f"wires: encoder commands for {len(changed)} nets")
 
 
 def main():
@@ -226,13 +280,17 @@ def main():
     first.add_argument("nets")
     first.add_argument("output")
     first.add_argument("--lef", nargs="+", required=True)
-    second = sub.add_parser("splice")
+    second = sub.add_parser("compare")
     second.add_argument("input")
     second.add_argument("routed")
+    second.add_argument("written")
     second.add_argument("nets")
-    second.add_argument("output")
+    third = sub.add_parser("wires")
+    third.add_argument("routed")
+    third.add_argument("nets")
+    third.add_argument("output")
     args = parser.parse_args()
-    hold(args) if args.mode == "hold" else splice(args)
+    {"hold": hold, "compare": compare, "wires": wires}[args.mode](args)
 
 
 if __name__ == "__main__":

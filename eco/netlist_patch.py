@@ -420,12 +420,34 @@ def digest(words):
     return hashlib.blake2b(words.tobytes(), digest_size=16).digest()
 
 
+def verify_patch(routed, cells, functions, added, rewired, reference_blif, inputs, outputs, work, log, path):
+    """The patched netlist must equal the reference at every endpoint."""
+    instances = dict(routed.data["instances"])
+    for cell in added:
+        pins = {pin: entry[1] for pin, entry in cell["inputs"].items()}
+        pins.update({pin: entry[1] for pin, entry in cell["outputs"].items()})
+        instances[cell["name"]] = (cell["master"], pins)
+    for item in rewired:
+        master, pins = instances[item["instance"]]
+        pins = dict(pins)
+        pins[item["pin"]] = item["net"][1]
+        instances[item["instance"]] = (master, pins)
+    patched = Netlist(path + " (patched)", cells, dict(routed.data, instances=instances))
+    patched_blif = os.path.join(work, "patched.blif")
+    write_blif(patched, functions, patched_blif, inputs, outputs)
+    remaining, _ = differing_outputs(reference_blif, patched_blif, outputs, work, log)
+    if remaining:
+        raise SystemExit(f"netlist patch: FAIL, the patched netlist differs from the reference at {remaining}")
+    print(f"netlist patch: the patched netlist equals the reference at all {len(outputs)} endpoints (miter, SAT)")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed", help="flat netlist of the routed database")
     parser.add_argument("reference", help="flat netlist of the resynthesized RTL")
-    parser.add_argument("--tcl", required=True, help="OpenROAD script with the edits")
+    parser.add_argument("--tcl", help="OpenROAD script with the edits")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--verify", help="only prove the patch of this report against the reference")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--skip", default="scan_out*", help="endpoints that scan insertion rewired")
     args = parser.parse_args()
@@ -450,6 +472,7 @@ def main():
 
     # the change, proved: a miter of the two netlists, each output settled by SAT
     work = os.path.dirname(os.path.abspath(args.report))
+    os.makedirs(work, exist_ok=True)
     log = os.path.join(work, "netlist_patch_abc.log")
     open(log, "w").close()
     routed_leaves, routed_ends = leaves_and_points(routed)
@@ -461,6 +484,16 @@ def main():
     reference_blif = os.path.join(work, "reference.blif")
     write_blif(reference, functions, reference_blif, inputs, outputs)
     write_blif(routed, functions, os.path.join(work, "routed.blif"), inputs, outputs)
+    if args.verify:
+        with open(args.verify) as handle:
+            saved = json.load(handle)
+        added = [{"name": c["name"], "master": c["master"],
+                  "inputs": {p: ("net", n) for p, n in c["inputs"].items()},
+                  "outputs": {p: ("net", n) for p, n in c["outputs"].items()}} for c in saved["cells_added"]]
+        rewired = [{"instance": r["pin"].rsplit("/", 1)[0], "pin": r["pin"].rsplit("/", 1)[1],
+                    "net": ("net", r["new_net"])} for r in saved["rewired"]]
+        verify_patch(routed, cells, functions, added, rewired, reference_blif, inputs, outputs, work, log, args.routed)
+        return
     proved_changed, open_count = differing_outputs(reference_blif, os.path.join(work, "routed.blif"), outputs, work, log)
     print(f"netlist patch: miter of {len(outputs)} endpoints, {open_count} left after fraiging, "
           f"{len(proved_changed)} differ")
@@ -563,24 +596,7 @@ def main():
         target = routed_net_for(source)
         rewired.append({"instance": name, "pin": pin, "old": routed.net(name, pin), "net": target})
 
-    # the patched netlist must equal the reference at every endpoint
-    instances = dict(routed.data["instances"])
-    for cell in added:
-        pins = {pin: entry[1] for pin, entry in cell["inputs"].items()}
-        pins.update({pin: entry[1] for pin, entry in cell["outputs"].items()})
-        instances[cell["name"]] = (cell["master"], pins)
-    for item in rewired:
-        master, pins = instances[item["instance"]]
-        pins = dict(pins)
-        pins[item["pin"]] = item["net"][1]
-        instances[item["instance"]] = (master, pins)
-    patched = Netlist(args.routed + " (patched)", cells, dict(routed.data, instances=instances))
-    patched_blif = os.path.join(work, "patched.blif")
-    write_blif(patched, functions, patched_blif, inputs, outputs)
-    remaining, _ = differing_outputs(reference_blif, patched_blif, outputs, work, log)
-    if remaining:
-        raise SystemExit(f"the patched netlist still differs at {remaining}")
-    print(f"netlist patch: the patched netlist equals the reference at all {len(outputs)} endpoints (miter, SAT)")
+    verify_patch(routed, cells, functions, added, rewired, reference_blif, inputs, outputs, work, log, args.routed)
 
     # the edits
     lines = ["set block [ord::get_db_block]", "set db [ord::get_db]", "set eco_cells {}", "set eco_nets {}",
@@ -622,7 +638,8 @@ def main():
         "endpoints_only_routed": len(extra),
         "changed_endpoints": {f"{n}/{p}": differ[(n, p)] for n, p in changed},
         "cells_added": [{"name": c["name"], "master": c["master"], "copied_from": c["from"],
-                         "inputs": {p: e[1] for p, e in c["inputs"].items()}} for c in added],
+                         "inputs": {p: e[1] for p, e in c["inputs"].items()},
+                         "outputs": {p: e[1] for p, e in c["outputs"].items()}} for c in added],
         "reused_nets": {k: v for k, v in sorted(reused.items())},
         "rewired": [{"pin": f"{r['instance']}/{r['pin']}", "old_net": r["old"], "new_net": r["net"][1]} for r in rewired],
     }

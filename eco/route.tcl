@@ -31,9 +31,13 @@ foreach {layer adjustment} $route(adjustment) {
 global_route -congestion_iterations $route(congestion_iterations) -congestion_report_file $reports/eco_congestion.rpt
 detailed_route -droute_end_iter $drt(end_iteration) -output_drc $reports/eco_route_drc.rpt \
   -output_maze $build/eco_2_maze.log -drc_report_iter_step 5 -verbose 1
+if {[file exists $reports/eco_route_drc.rpt] && [file size $reports/eco_route_drc.rpt] > 0} {
+  error "eco route: the router left violations, see $reports/eco_route_drc.rpt"
+}
 write_def $build/eco_2_scratch.def
 
-# the changed nets' wiring goes back into the edited DEF, which is read into a database of its own
-exec python3 eco/hold_nets.py splice $build/eco_1_edit.def $build/eco_2_scratch.def $build/eco_nets.txt \
-  $build/eco_2_route.def >@ stdout 2>@ stderr
-exec openroad -no_init -no_splash -exit eco/load_def.tcl >@ stdout 2>@ stderr
+# the changed nets' wiring goes into the edited database, in a session of its own
+exec python3 eco/hold_nets.py wires $build/eco_2_scratch.def $build/eco_nets.txt $build/eco_2_wires.tcl >@ stdout 2>@ stderr
+exec openroad -no_init -no_splash -exit eco/load_wires.tcl >@ stdout 2>@ stderr
+exec python3 eco/hold_nets.py compare $build/eco_1_edit.def $build/eco_2_scratch.def $build/eco_2_route.def \
+  $build/eco_nets.txt >@ stdout 2>@ stderr

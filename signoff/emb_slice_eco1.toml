@@ -106,3 +106,68 @@ module = "lookup"
 text = ["default: if (~dbg_req) dbg_state_q <= 2'd0;"]
 reason = "ctrl_regs drops dbg_req at the edge at which dbg_state_q enters 2, and a new debug read needs the bridge to accept a new request first, which takes at least two more edges, so state 2 always lasts one cycle"
 
+
+# release 1.0's final database; the cells below drove only the old next-state logic of
+# ahb.state_q[2], ahb.state_q[3] and ahb.error_q and the address-hold gate's enable, and were
+# removed once the patch left their outputs without loads
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+  "_0973_",  # OR4x1
+  "_0974_",  # OR3x1
+  "_0975_",  # INVx1
+  "_0976_",  # AND3x1
+  "_0979_",  # AO21x1
+  "_0980_",  # AND2x2
+  "_0981_",  # AO21x1
+  "_0982_",  # AO32x1
+  "_0984_",  # AND2x2
+  "_0985_",  # OR4x1
+  "_0986_",  # OA211x2
+  "_1014_",  # AND3x1
+  "_1015_",  # AO21x1
+]
+reason = "cells of the release's AHB slave decode that the ECO's netlist patch left without loads"
+
+# the netlist patch: the 32 cells of the patched RTL's synthesis between existing nets and the four
+# changed endpoints
+[[goal]]
+figure = "cells_added"
+max = 32
+
+# the 13 cells that the patch left without loads
+[[goal]]
+figure = "cells_removed"
+max = 13
+
+# every start cell is locked while the new ones are legalized
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# no cell is resized: the ECO does no timing repair
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the 65 nets whose pins changed, and the 13 nets that went with the removed cells
+[[goal]]
+figure = "nets_rerouted"
+max = 78
+
+# a saved patch with one added cell of another function, proved against the reference again
+[[fault]]
+name = "eco_patch_master"
+build = "python3 tests/faults/eco_patch_master.py build/eco/flow/eco_patch.json"
+command = "python3 eco/netlist_patch.py build/flow/6_final.v build/eco/synth/1_synth_flat.v --report build/faults/eco_patch/report.json --verify build/eco/flow/eco_patch.json"
+says = "netlist patch: FAIL, the patched netlist differs from the reference"
+needs = ["build/flow/6_final.v", "build/eco/synth/1_synth_flat.v", "build/eco/flow/eco_patch.json"]
+
+# one wire of a net outside the change moved in the routed database's DEF
+[[fault]]
+name = "eco_route_moved"
+build = "python3 tests/faults/eco_route_moved.py build/eco/flow/eco_2_route.def build/eco/flow/eco_nets.txt"
+command = "python3 eco/hold_nets.py compare build/eco/flow/eco_1_edit.def build/eco/flow/eco_2_scratch.def build/eco/flow/eco_2_route.def build/eco/flow/eco_nets.txt"
+says = "compare: FAIL"
+needs = ["build/eco/flow/eco_1_edit.def", "build/eco/flow/eco_2_scratch.def", "build/eco/flow/eco_2_route.def", "build/eco/flow/eco_nets.txt"]
