@@ -4,7 +4,7 @@ CONFIG := signoff/emb_slice.toml
 SIGNOFF := signoff run $(CONFIG)
 export TMPDIR := /tmp
 
-.PHONY: all test model vectors pytest function early check-floorplan signoff clean
+.PHONY: all test model vectors pytest function function-eco early check-floorplan signoff clean
 
 all: place
 
@@ -37,15 +37,25 @@ early: build/flow/3_place.odb
 check-floorplan: build/flow/3_place.odb
 	openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
-# every stage to GDS and the hand-off views, the whole sign-off run, then the project's own checks;
-# both halves always run, and either one failing fails the target; the gate-level activity comes
-# first, since a fault entry of the sign-off run measures the power ratio from it
-signoff: gds views $(POWER_LOAD_VCD) $(POWER_LOAD_WINDOW) $(POWER_IDLE_VCD) $(POWER_IDLE_WINDOW)
-	@status=0; $(SIGNOFF) -j $(THREADS) --out build/signoff/emb_slice || status=1; \
-	  $(MAKE) -k own-checks || status=1; exit $$status
+# release 1.0 (every stage to GDS, the hand-off views, the whole sign-off run and the project's own
+# checks), then ECO 1 on its final database (its stages, views, sign-off run and own checks); every
+# part always runs, and any one failing fails the target; the gate-level activity comes first,
+# since a fault entry of each sign-off run measures the power ratio from it
+signoff: gds views $(POWER_LOAD_VCD) $(POWER_LOAD_WINDOW) $(POWER_IDLE_VCD) $(POWER_IDLE_WINDOW) eco1 eco1-activity
+	@status=0; start=$$(date +%s); \
+	  $(SIGNOFF) -j $(THREADS) --out build/signoff/emb_slice || status=1; \
+	  echo "signoff: release sign-off run $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
+	  $(MAKE) -k own-checks || status=1; \
+	  echo "signoff: release own checks $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
+	  $(MAKE) eco1-signoff || status=1; \
+	  echo "signoff: ECO 1 sign-off run and own checks $$(( $$(date +%s) - start )) s"; exit $$status
+
+# lock, design and bench of the ECO configuration, on the patched sources
+function-eco: eco-sources
+	signoff run $(ECO_CONFIG) -j 3 --only lock,design,bench --out build/signoff/function_eco
 
 # the landing test
-test: pytest function early check-floorplan
+test: pytest function function-eco early check-floorplan
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/eco

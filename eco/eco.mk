@@ -40,12 +40,14 @@ ECO_FINAL := $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.s
 # sub-makes on the ECO layout: its final files are taken as they are, and the release's own rules
 # for them never run in the ECO folder
 ECO_MAKE = $(MAKE) $(foreach file,$(ECO_FINAL),-o $(file)) FLOW_BUILD=$(ECO_FLOW)
+# the ECO keeps the release's floorplan, so the utilization rule reads the release's floorplan database
 ECO_CHECKS_VARS = VIEWS_BUILD=$(ECO_BUILD)/views VIEWS_CHECK_BUILD=$(ECO_BUILD)/views_check \
+  CHECK_FLOORPLAN_DB=build/flow/2_1_floorplan.odb \
   GATESIM_NETLIST=$(ECO_FLOW)/6_final.v GATESIM_BUILD=$(ECO_BUILD)/gatesim GATESIM_TB=$(ECO_SRC)/tb \
   POWER_LOAD_VCD=$(ECO_BUILD)/gatesim/activity_load.vcd POWER_LOAD_WINDOW=$(ECO_BUILD)/gatesim/activity_load.window \
   POWER_IDLE_VCD=$(ECO_BUILD)/gatesim/activity_idle.vcd POWER_IDLE_WINDOW=$(ECO_BUILD)/gatesim/activity_idle.window
 
-.PHONY: eco1 eco1-patch eco1-edit eco1-route eco1-final eco1-gds eco1-views eco1-activity eco1-checks eco1-signoff
+.PHONY: eco1 eco1-patch eco1-edit eco1-route eco1-final eco1-gds eco1-views eco1-picture eco1-activity eco1-checks eco1-signoff
 
 ifeq ($(FLOW_BUILD),build/flow)
 
@@ -85,6 +87,10 @@ $(ECO_FLOW)/6_final.hash: $(ECO_FLOW)/eco_2_route.odb eco/final.tcl $(FLOW_COMMO
 $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_final.hash
 	$(call flow_run,env $(ECO_ENV) $(OPENROAD),eco/final.tcl,$(ECO_FLOW)/6_final.log)
 $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.spef $(ECO_FLOW)/6_final.def: $(ECO_FLOW)/6_final.odb ;
+
+# the changed cells and nets over the rest of the layout around them (runs/eco1_change.png)
+eco1-picture: $(ECO_FLOW)/6_final.odb
+	$(or $(PYTHON_EXE),python3) eco/eco_picture.py $(ECO_FLOW)/6_final.def $(ECO_FLOW)/eco_nets.txt eco1_ $(ECO_FLOW)/reports/eco_change.png
 
 # GDS, picture and hand-off views by the release's own rules, in the ECO folder
 eco1-gds: $(ECO_FLOW)/6_final.odb

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """DEF rewrites around an incremental route.
 
-hold: every signal net that the ECO did not change moves into SPECIALNETS, its wiring turned into
-rectangles and vias of exactly the same shapes, so that the router takes it as fixed and routes
-only the changed nets. wires: encoder commands that put the router's wiring of the changed nets
+hold: every signal net that the ECO did not change, and that has no metal near the change, moves
+into SPECIALNETS, its wiring turned into rectangles and vias of exactly the same shapes, so that
+the router takes it as fixed and routes only the changed nets. wires: encoder commands that put the router's wiring of the changed nets
 into the edited database, which keeps its module hierarchy (a database read from DEF has none).
 compare: the database written after that holds exactly that wiring, and every other net's.
 """
@@ -58,6 +58,29 @@ def via_layers(text, lef_paths):
             if match.group(1) not in layers and metals:
                 layers[match.group(1)] = (metals[0], metals[-1])
     return layers
+
+
+def via_pads(text, lef_paths):
+    """Metal rectangles of each via, in database units about its origin."""
+    pads = {}
+    vias = text[text.index("\nVIAS "):text.index("\nEND VIAS")] if "\nVIAS " in text else ""
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", vias, flags=re.S | re.M):
+        pads[match.group(1)] = [(layer, int(a), int(b), int(c), int(d)) for layer, a, b, c, d in
+                                re.findall(r"\+ RECT (M\d) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", match.group(2))]
+    for path in lef_paths:
+        with open(path) as handle:
+            lef = handle.read()
+        for match in re.finditer(r"^VIA (\S+).*?\n(.*?)^END \1", lef, flags=re.S | re.M):
+            if match.group(1) in pads:
+                continue
+            rects = []
+            for layer, body in re.findall(r"LAYER (\S+) ;(.*?)(?=LAYER|\Z)", match.group(2), flags=re.S):
+                if layer.startswith("M"):
+                    for numbers in re.findall(r"RECT ([-\d. ]+) ;", body):
+                        a, b, c, d = (round(float(v) * 1000) for v in numbers.split())
+                        rects.append((layer, a, b, c, d))
+            pads[match.group(1)] = rects
+    return pads
 
 
 def ndr_widths(text):
@@ -154,6 +177,29 @@ def shapes(entry, widths, vias, rules):
     return rects, placed
 
 
+def change_window(text, entries, changed, margin):
+    """Box around every instance and port on a changed net, grown by the margin."""
+    instances = set()
+    ports = set()
+    for name in changed:
+        head = entries[name].split("+ ROUTED")[0]
+        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head):
+            (ports if inst == "PIN" else instances).add(pin if inst == "PIN" else inst)
+    points = []
+    components = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
+    for match in re.finditer(r"^\s*- (\S+) \S+ .*?\( (-?\d+) (-?\d+) \)", components, flags=re.M):
+        if match.group(1) in instances:
+            points.append((int(match.group(2)), int(match.group(3))))
+    pins = text[text.index("\nPINS "):text.index("\nEND PINS")]
+    for match in re.finditer(r"^\s*- (\S+) .*?PLACED \( (-?\d+) (-?\d+) \)", pins, flags=re.M | re.S):
+        if match.group(1) in ports:
+            points.append((int(match.group(2)), int(match.group(3))))
+    if not points:
+        raise SystemExit("hold: no placed instance or port on the changed nets")
+    xs, ys = [x for x, _ in points], [y for _, y in points]
+    return (min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin)
+
+
 def hold(args):
     with open(args.input) as handle:
         text = handle.read()
@@ -161,19 +207,33 @@ def hold(args):
     widths = lef_widths(args.lef)
     vias = via_layers(text, args.lef)
     rules = ndr_widths(text)
+    pads = via_pads(text, args.lef)
     start, end = sections(text)
     header_end = text.index("\n", start + 1)
+    entries = net_entries(text[header_end:end])
+    window = change_window(text, dict(entries), changed, args.margin)
     kept = []
+    near = []
     special = []
     shape_count = 0
-    for name, entry in net_entries(text[header_end:end]):
+    for name, entry in entries:
         if name in changed:
             kept.append(entry)
             continue
         rects, placed = shapes(entry, widths, vias, rules)
-        shape_count += len(rects) + len(placed)
         head = entry[:entry.index("+ ROUTED")] if "+ ROUTED" in entry else entry.rstrip().rstrip(";")
         head = re.sub(r"\+ NONDEFAULTRULE \S+", "", head).rstrip()
+        # the router checks no corner spacing against special wiring, so every net with metal near
+        # the change stays a routed net of its own, without guides, and the router checks all rules
+        # against it; the comparison after the route proves that the router left it as it was
+        shapes_here = rects + [(layer, x + a, y + b, x + c, y + d) for via, x, y in placed
+                               for layer, a, b, c, d in pads.get(via, [])]
+        if any(x1 < window[2] and x2 > window[0] and y1 < window[3] and y2 > window[1]
+               for _, x1, y1, x2, y2 in shapes_here):
+            kept.append(entry)
+            near.append(name)
+            continue
+        shape_count += len(rects) + len(placed)
         wiring = [f"+ RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )" for layer, x1, y1, x2, y2 in rects]
         wiring += [f"+ ROUTED {vias[via][0]} 0 ( {x} {y} ) {via}" for via, x, y in placed]
         special.append(head + "".join(f"\n      {line}" for line in wiring) + " ;")
@@ -188,7 +248,10 @@ def hold(args):
            text[end:])
     with open(args.output, "w") as handle:
         handle.write(out)
-    print(f"hold: {len(special)} nets held as special wiring ({shape_count} shapes), {len(kept)} nets left to route")
+    with open(args.near, "w") as handle:
+        handle.write("\n".join(near) + "\n")
+    print(f"hold: {len(special)} nets held as special wiring ({shape_count} shapes), {len(near)} nets near the "
+          f"change kept as routed nets, {len(kept) - len(near)} nets to route; window {window} in database units")
 
 
 def compare(args):
@@ -206,6 +269,11 @@ def compare(args):
 
     edited, routed, written = entries(args.input), entries(args.routed), entries(args.written)
     wrong = [name for name in changed if wiring(routed.get(name, "")) != wiring(written.get(name, "-"))]
+    touched = [name for name in routed if name not in changed and wiring(routed[name]) != wiring(edited.get(name, "-"))]
+    print(f"compare: {len(routed) - len(changed) - len(touched)} of {len(routed) - len(changed)} nets that the "
+          f"router saw as routed nets beside the change are as they were")
+    if touched:
+        raise SystemExit(f"compare: FAIL, the router changed nets beside the change: {sorted(touched)[:5]}")
     moved = [name for name in edited if name not in changed and edited[name] != written.get(name)]
     print(f"compare: {len(changed) - len(wrong)} of {len(changed)} changed nets carry the router's wiring, "
           f"{len(edited) - len(changed) - len(moved)} of {len(edited) - len(changed)} other nets are as edited")
@@ -280,6 +348,8 @@ def main():
     first.add_argument("nets")
     first.add_argument("output")
     first.add_argument("--lef", nargs="+", required=True)
+    first.add_argument("--near", required=True, help="list of the nets kept as routed nets near the change")
+    first.add_argument("--margin", type=int, default=3000, help="around the changed nets' cells, database units")
     second = sub.add_parser("compare")
     second.add_argument("input")
     second.add_argument("routed")

@@ -17,3 +17,21 @@ emb_slice,setup_slack_ns,0.03156
 emb_slice,synth_cells,48522
 emb_slice,timed_endpoints,36666
 emb_slice,wire_length_um,440650
+emb_slice_eco1,bench_cycles,15716
+emb_slice_eco1,bench_hit_rate_pct,100
+emb_slice_eco1,bench_sustained_rate_pct,91.4
+emb_slice_eco1,bench_workload_end_ns,9111.1
+emb_slice_eco1,bench_workload_start_ns,5173.8
+emb_slice_eco1,cell_area_um2,8219.55
+emb_slice_eco1,core_area_um2,36239.3
+emb_slice_eco1,die_area_um2,36955
+emb_slice_eco1,excepted_endpoints,176
+emb_slice_eco1,exceptions,10
+emb_slice_eco1,hold_slack_ns,0.008404
+emb_slice_eco1,max_delays_ns,1.176
+emb_slice_eco1,period_ns,1.176
+emb_slice_eco1,power_mw,42.365
+emb_slice_eco1,setup_slack_ns,0.03156
+emb_slice_eco1,synth_cells,49018
+emb_slice_eco1,timed_endpoints,36666
+emb_slice_eco1,wire_length_um,440781

@@ -37,7 +37,7 @@ proc box_um {box um} {
 # utilization at the floorplan, before taps, scan and repair
 run_check utilization {
   set floorplan_db [odb::dbDatabase_create]
-  odb::read_db $floorplan_db $build/2_1_floorplan.odb
+  odb::read_db $floorplan_db [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "$build/2_1_floorplan.odb"}]
   set block [[$floorplan_db getChip] getBlock]
   set um [expr {double([$block getDbUnitsPerMicron])}]
   set used 0.0

@@ -35,7 +35,8 @@ $(FLOW_BUILD)/reports/power_ratio.txt: $(FLOW_BUILD)/power_ratio.hash
 	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 
 # floorplan, pin, macro, layer and scan rules on the routed database
+CHECK_FLOORPLAN_DB ?= $(FLOW_BUILD)/2_1_floorplan.odb
 check-final: $(FLOW_BUILD)/6_final.odb
-	CHECK_DB=$(FLOW_BUILD)/6_final.odb openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
+	CHECK_DB=$(FLOW_BUILD)/6_final.odb CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
 own-checks: scan-shift reset-x slvt-share insertion_delay power-ratio check-final views-check
