@@ -331,7 +331,10 @@ those of the patched bench in eco/.
        minutes.
      - Moderate
      - The router works on a copy in which every unchanged net is held as
-       fixed special wiring, and only the changed nets' wiring is written
-       back into the edited database.
+       fixed special wiring away from the change and stays a routed net
+       without guides beside it, since the router checks no corner spacing
+       against special wiring (11 faults at sign-off when every net was
+       held). Only the changed nets' wiring is written back into the
+       edited database.
      - The route stage's comparison of every net with its source, and
-       sign-off's frozen check (``nets_rerouted``)
+       sign-off's frozen check (``nets_rerouted``), routing and DRC checks

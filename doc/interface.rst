@@ -679,9 +679,10 @@ Transfers
 
 The slave takes an address phase at a rising edge of ``hclk`` with ``hsel``,
 ``hready`` and ``htrans[1]`` high. IDLE and BUSY transfers get a zero-wait OKAY
-response and have no effect. Only 32-bit, word-aligned transfers are served, and from release 1.1 only
-those to mapped offsets. A transfer with ``hsize`` other than 3'b010 or with ``haddr[1:0]`` not zero
-gets an ERROR response and has no effect. From release 1.1, so does a
+response and have no effect. Only 32-bit, word-aligned transfers are served,
+and from release 1.1 only those to mapped offsets. A transfer with ``hsize``
+other than 3'b010 or with ``haddr[1:0]`` not zero gets an ERROR response and
+has no effect. From release 1.1, so does a
 transfer to a word offset that the register map does not list at the built
 ``LANES`` (an unmapped offset, given under Mapped and unmapped offsets). While
 the core is in reset or initializing, every transfer gets an ERROR response,
@@ -755,8 +756,7 @@ only for ``i`` < ``LANES``:
 
 Every other word offset is unmapped: 0x008, 0x00C, 0x018, 0x01C, 0x030 to
 0x03C at ``LANES`` = 4, 0x064 to 0x0BC, 0x0C4 to 0x0FC and 0x140 to 0x7FC.
-The decode reads ``haddr[11:2]`` only, so the byte lanes within a word do not
-change whether it is mapped.
+Whether an offset is mapped depends on ``haddr[11:2]`` alone.
 
 From release 1.1, a transfer (NONSEQ or SEQ) to an unmapped offset completes
 with the two-cycle ERROR response and has no effect: no register, counter,

@@ -77,7 +77,7 @@ $(ECO_FLOW)/eco_1_edit.hash: $(ECO_START) $(ECO_FLOW)/eco_patch.tcl eco/edit.tcl
 $(ECO_FLOW)/eco_1_edit.odb: $(ECO_FLOW)/eco_1_edit.hash
 	$(call flow_run,env $(ECO_ENV) $(OPENROAD),eco/edit.tcl,$(ECO_FLOW)/eco_1_edit.log)
 
-$(ECO_FLOW)/eco_2_route.hash: $(ECO_FLOW)/eco_1_edit.odb eco/route.tcl eco/load_wires.tcl eco/hold_nets.py flow/config.tcl $(FLOW_SETTINGS)/route.tcl $(FLOW_SETTINGS)/drt.tcl flow_force
+$(ECO_FLOW)/eco_2_route.hash: $(ECO_FLOW)/eco_1_edit.odb eco/route.tcl eco/route_copy.tcl eco/load_wires.tcl eco/hold_nets.py flow/config.tcl $(FLOW_SETTINGS)/route.tcl $(FLOW_SETTINGS)/drt.tcl flow_force
 	$(call flow_stamp)
 $(ECO_FLOW)/eco_2_route.odb: $(ECO_FLOW)/eco_2_route.hash
 	$(call flow_run,env $(ECO_ENV) $(OPENROAD),eco/route.tcl,$(ECO_FLOW)/eco_2_route.log)

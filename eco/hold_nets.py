@@ -204,6 +204,7 @@ def hold(args):
     with open(args.input) as handle:
         text = handle.read()
     changed = set(open(args.nets).read().split())
+    keep_special = set(open(args.special).read().split()) if args.special else set()
     widths = lef_widths(args.lef)
     vias = via_layers(text, args.lef)
     rules = ndr_widths(text)
@@ -228,8 +229,10 @@ def hold(args):
         # against it; the comparison after the route proves that the router left it as it was
         shapes_here = rects + [(layer, x + a, y + b, x + c, y + d) for via, x, y in placed
                                for layer, a, b, c, d in pads.get(via, [])]
-        if any(x1 < window[2] and x2 > window[0] and y1 < window[3] and y2 > window[1]
-               for _, x1, y1, x2, y2 in shapes_here):
+        # a clock net keeps its special form: this copy reads its non-default spacing to the grid
+        # as faults that the release's router did not count, and the router then moves it
+        if "NONDEFAULTRULE" not in entry and name not in keep_special and any(x1 < window[2] and x2 > window[0] and y1 < window[3] and y2 > window[1]
+                                                 for _, x1, y1, x2, y2 in shapes_here):
             kept.append(entry)
             near.append(name)
             continue
@@ -254,20 +257,36 @@ def hold(args):
           f"change kept as routed nets, {len(kept) - len(near)} nets to route; window {window} in database units")
 
 
+def wiring(entry):
+    """The statements of a net's routing, in any order."""
+    if "+ ROUTED" not in entry:
+        return []
+    text = entry[entry.index("+ ROUTED") + len("+ ROUTED"):].rstrip().rstrip(";")
+    return sorted(" ".join(part.split()) for part in text.split(" NEW "))
+
+
+def entries_of(path):
+    with open(path) as handle:
+        text = handle.read()
+    start, end = sections(text)
+    return dict(net_entries(text[text.index("\n", start + 1):end]))
+
+
+def touched(args):
+    """Nets other than the changed ones whose wiring the router altered in its copy."""
+    changed = set(open(args.nets).read().split())
+    edited, routed = entries_of(args.input), entries_of(args.routed)
+    names = sorted(name for name in routed if name not in changed and wiring(routed[name]) != wiring(edited.get(name, "-")))
+    with open(args.output, "a") as handle:
+        handle.write("".join(f"{name}\n" for name in names))
+    print(f"touched: the router altered {len(names)} nets beside the change{': ' + ' '.join(names) if names else ''}")
+
+
 def compare(args):
     """The written database's wiring: the router's for the changed nets, the edit's for every other."""
     changed = set(open(args.nets).read().split())
 
-    def entries(path):
-        with open(path) as handle:
-            text = handle.read()
-        start, end = sections(text)
-        return dict(net_entries(text[text.index("\n", start + 1):end]))
-
-    def wiring(entry):
-        return entry[entry.index("+ ROUTED"):] if "+ ROUTED" in entry else ""
-
-    edited, routed, written = entries(args.input), entries(args.routed), entries(args.written)
+    edited, routed, written = entries_of(args.input), entries_of(args.routed), entries_of(args.written)
     wrong = [name for name in changed if wiring(routed.get(name, "")) != wiring(written.get(name, "-"))]
     touched = [name for name in routed if name not in changed and wiring(routed[name]) != wiring(edited.get(name, "-"))]
     print(f"compare: {len(routed) - len(changed) - len(touched)} of {len(routed) - len(changed)} nets that the "
@@ -349,18 +368,24 @@ def main():
     first.add_argument("output")
     first.add_argument("--lef", nargs="+", required=True)
     first.add_argument("--near", required=True, help="list of the nets kept as routed nets near the change")
+    first.add_argument("--special", help="nets held as special wiring wherever they lie")
     first.add_argument("--margin", type=int, default=3000, help="around the changed nets' cells, database units")
     second = sub.add_parser("compare")
     second.add_argument("input")
     second.add_argument("routed")
     second.add_argument("written")
     second.add_argument("nets")
+    fourth = sub.add_parser("touched")
+    fourth.add_argument("input")
+    fourth.add_argument("routed")
+    fourth.add_argument("nets")
+    fourth.add_argument("output")
     third = sub.add_parser("wires")
     third.add_argument("routed")
     third.add_argument("nets")
     third.add_argument("output")
     args = parser.parse_args()
-    {"hold": hold, "compare": compare, "wires": wires}[args.mode](args)
+    {"hold": hold, "compare": compare, "touched": touched, "wires": wires}[args.mode](args)
 
 
 if __name__ == "__main__":

@@ -125,6 +125,26 @@ and the DRC count from detailed routing.
      - as C6 in both router runs
      - 21,613 with macros
      - see release_c7.rst
+   * - E1 ECO 1, first route
+     - C7's layout with eco/rtl.patch (ECO stages of commit 0608d9a)
+     - ECO stages on C7's final database, every unchanged net held as special wiring in the router's copy; sign-off FAIL on routing and DRC (11 corner-spacing faults between changed and unchanged nets), 28 checks passed
+     - +31.6 at sign-off
+     - 0, 0
+     - +8.4 at FF at sign-off
+     - 0
+     - 0 in the router, 11 at sign-off
+     - 21,615 with macros
+     - 62,313 placed, 32 added, 13 removed
+   * - E2 ECO 1
+     - as E1 (commit of these notes)
+     - nets beside the change kept as routed nets in the router's copy; sign-off and own checks on the ECO layout
+     - see eco1.rst
+     - 0, 0
+     - see eco1.rst
+     - 0
+     - 0 on changed nets in the router
+     - 21,615 with macros
+     - 62,313 placed, 32 added, 13 removed
 
 Cell counts include the seven macros at synthesis and exclude taps after
 placement.
@@ -142,3 +162,4 @@ Records
 * `Macro gap, clock slot, useful skew and resistance-aware layers <route_c5.rst>`_ (C5)
 * `ECO round in the chain, Liberty models and the release run <route_c6.rst>`_ (C6)
 * `Release run from an empty build folder <release_c7.rst>`_ (C7)
+* `ECO 1: ERROR on unmapped AHB offsets <eco1.rst>`_ (E1, E2)

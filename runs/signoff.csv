@@ -30,7 +30,7 @@ emb_slice_eco1,exceptions,10
 emb_slice_eco1,hold_slack_ns,0.008404
 emb_slice_eco1,max_delays_ns,1.176
 emb_slice_eco1,period_ns,1.176
-emb_slice_eco1,power_mw,42.365
+emb_slice_eco1,power_mw,42.3651
 emb_slice_eco1,setup_slack_ns,0.03156
 emb_slice_eco1,synth_cells,49018
 emb_slice_eco1,timed_endpoints,36666

@@ -17,6 +17,13 @@ passed`, with signoff/pending empty, and every own check passes on the same
 layout, the read-back of the hand-off views included. C7 repeated run C6 to
 the byte in the final DEF and netlist.
 
+Release 1.1 is release 1.0 with ECO 1: a transfer to an unmapped AHB offset
+now gets the ERROR response. The ECO is a scripted stage on 1.0's routed
+database, with its own sign-off configuration. Its sign-off run E2, made on
+C7's build, reads `SIGNOFF PASS emb_slice_eco1`, and every own check passes
+on the ECO layout. No run of `make signoff` from an empty build folder has
+yet built 1.0 and the ECO in one command (Release 1.1 below).
+
 ![Units, macros and upper-layer wiring of the routed slice](doc/emb_slice.png)
 
 ## Targets and results
@@ -72,6 +79,10 @@ four-state reset, SLVT share, insertion delay, idle-to-load power, floorplan
 rules on the final database), each seen failing once on a bad input through
 the `[[fault]]` entries of the sign-off configuration.
 
+ECO 1 (release 1.1) is closed on run E2: its patches, stages, sign-off
+configuration with its frozen table and goals, and its sign-off run and own
+checks on the ECO layout (Release 1.1).
+
 The post-route ECO round is a stage of the chain. It extracts its input in a
 session of its own, repairs slew, setup and hold on those parasitics, locks
 every cell that kept its master, and, once anything changed, routes the whole
@@ -114,6 +125,10 @@ Open:
   at LANES = 4), and the miss control is 13,852 cells against the plan's 3,500.
 - On this machine C7's detailed route took 79 minutes and the ECO round 78,
   and `make signoff` took 4 h 17 min from an empty build folder.
+- ECO 1 (release 1.1) is signed off on run E2, made on C7's build; `make
+  signoff` from an empty build folder, which now builds 1.0 and then the ECO,
+  has not been run, and neither has the ECO configuration's `--release` run
+  (Release 1.1).
 
 ## Release 1.0
 
@@ -141,6 +156,76 @@ release bars applied); the same command on C6's build at 15a293a had read
 the same. What stays open is the
 list above, with its causes.
 
+## Release 1.1
+
+Release 1.1 is release 1.0 with ECO 1. From 1.1 on, a NONSEQ or SEQ transfer
+to a word offset that the register map does not list at the built `LANES`
+completes with the two-cycle ERROR response and has no effect; in 1.0 it got
+OKAY and read 0. doc/interface.rst gives the mapped offsets, which response
+holds where two ERROR causes meet, and the release from which each behaviour
+holds; doc/design_review.rst lists the hazards of the change (E1 to E5) with
+the tests that cover them.
+
+The released RTL and testbench are locked, and the constraints and flow
+scripts of 1.0 are unchanged, so `make signoff` still builds the 1.0 database
+and its sign-off figures as in C7. The change is eco/rtl.patch and
+eco/tb.patch, which make applies to copies under build/eco/src, and the ECO's
+stages in eco/, which run on build/flow/6_final.odb after the release chain:
+
+| Stage | What it does | Time on E2 |
+|---|---|---|
+| reference synthesis | the patched RTL by the release's synthesis script, flattened | 199 s and 12 s |
+| netlist patch | the changed endpoints from a miter of the routed netlist and the reference, the reference's cones copied up to nets that already exist, the patched netlist proved against the reference | 146 s |
+| edit | 32 cells added beside the AHB slave with every start cell locked, 13 cells without loads removed, wires of the 65 nets whose pins changed destroyed | 89 s |
+| route | only the changed nets routed, in a copy where every other net is held (runs/eco1.rst, Routing); their wiring written back into the edited database and every net compared with its source | 852 s |
+| final | extraction, final database, DEF, netlist and SPEF | 207 s |
+| GDS and views | by the release's own rules, in build/eco | 67 s and 651 s (beside the sign-off run) |
+
+ECO 1's figures come from run E2 (runs/eco1.rst): the ECO's stages of the
+commit that carries these notes and its sign-off run `signoff run
+signoff/emb_slice_eco1.toml -j 8 --record`, with `make eco1-checks`, in the
+development checkout on the build of C7, whose release stages make found up
+to date. runs/signoff.csv holds the figures of both configurations. The configuration signoff/emb_slice_eco1.toml includes the same
+limits file, names the patched sources in eco/design.json, takes the patched
+RTL's synthesis as files.synth, and freezes ports, pins, pin order, outline,
+clock tree and placement against 1.0's final database.
+
+| Target | Limit | Result on E2 | 1.0 (C7) |
+|---|---|---|---|
+| Cells added, removed, resized, moved | 32, 13, 0, 0 at most (ECO goals) | 32, 13, 0, 0 | |
+| Nets rerouted | 78 at most (ECO goal: 65 nets whose pins changed, 13 removed) | 78 | |
+| Frozen ports, pins, pin order, outline, clock tree, placement | no change beyond the removed cells | 7 of 7 items | |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS emb_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record` | 30 passed |
+| Setup at 850 MHz, SS, with OCV | slack >= 0 (aim +15 ps) | +31.6 ps in func, +819.7 ps in shift | +31.6 ps, +819.7 ps |
+| Hold at SS, TT and FF | slack >= 0 (aim +5 ps) | +25.2, +16.4, +8.4 ps at SS, TT, FF, the same in both modes | +25.2, +16.4, +8.4 ps |
+| Core clock insertion delay | <= 350 ps (aim 330 ps) | 309.2, 228.0, 185.6 ps at SS, TT, FF (own script) | 309.2, 228.0, 185.6 ps |
+| Idle standard-cell power against full load | <= 15% | 13.82% (idle 1.421 mW, load 10.283 mW; own script, patched bench's runs on the ECO netlist) | 13.80% |
+| Static IR drop per rail | <= 3% | 2.89% (20.3 mV) on VDD, 2.66% on VSS | 2.89%, 2.66% |
+| SLVT share | <= 35% | 0% of 62,313 cells (own script) | 0% of 62,294 |
+| Scan | 16 balanced chains | 16 chains of 514 to 515 flip-flops shifted intact; four-state reset passes (own scripts) | the same |
+| Bench, coverage, mutants | the bench passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass (hit 100%, sustained 91.4%), 100% and 100%, 28 of 30 and 19 of 20 | the same |
+
+The hand-off views of 1.1 are built by `make eco1` in build/eco/views, and
+`make eco1-checks` reads each one back: the GDS (`build/eco/flow/6_final.gds`),
+the LEF, Liberty at SS, TT and FF, the netlist, the SPEF and the SDC of both
+modes. The LEF equals 1.0's byte for byte, and so do both SDC files. The
+Liberty models differ from 1.0's in the area and in the AHB input pins'
+capacitances and arcs, where the new cells hang.
+
+Open for 1.1:
+
+- No run of `make signoff` from an empty build folder has built 1.0 and the
+  ECO in one command. The ECO's figures come from E2, on C7's build. From the
+  stage times above, C7's 4 h 17 min, the ECO's sign-off run (38 min) and
+  its own checks (about 25 min), such a run takes about 6 h on this machine.
+- `signoff run signoff/emb_slice_eco1.toml --release` has not been run on such
+  a build.
+- The router in the copy reports 12 faults between unchanged nets that it
+  reads differently from the release's router (runs/eco1.rst, Routing); the
+  stage stops only on faults on changed nets, and sign-off's routing and DRC
+  checks judge the layout.
+- The items that stay open for 1.0 stay open for 1.1.
+
 ## Layout of the repository
 
 | Folder | Content |
@@ -154,12 +239,14 @@ list above, with its causes.
 | scripts/ | floorplan and scan check, scan shift, four-state reset, SLVT share, insertion delay and power checks |
 | signoff/ | sign-off configuration and the specification's limits |
 | doc/ | specification, interface, integration notes, design review |
+| eco/ | ECO 1: RTL and testbench patches, design file of the patched sources, netlist patch, edit, route and final stages, make rules |
 | runs/ | table of runs, run records, layout picture and report excerpts |
 
 ## Tools
 
-The flow needs Yosys (with read_slang), OpenROAD, KLayout, Verilator, Icarus
-Verilog, Python 3 with pytest, rumur (for `make model`), SymbiYosys with z3 (for
+The flow needs Yosys (with read_slang and its ABC), OpenROAD, KLayout,
+Verilator, Icarus Verilog, Python 3 with pytest and NumPy (the ECO's netlist
+patch), GNU patch, rumur (for `make model`), SymbiYosys with z3 (for
 `make proofs`) and the ASAP7 platform of
 OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. Sign-off is the
 installed `signoff` command; only its SIGNOFF PASS counts as signed off.
@@ -168,8 +255,8 @@ installed `signoff` command; only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test: model tests, sign-off lock, design, bench, coverage and mutants, the flow through scan stitching and legalized placement, the early sign-off run and the floorplan and scan check |
-| `make signoff` | every stage to GDS, the hand-off views, the whole sign-off run and the project's own checks (hours, outside CI) |
+| `make test` | the landing test: model tests, sign-off lock, design, bench, coverage and mutants, lock, design and bench of the ECO configuration, the flow through scan stitching and legalized placement, the early sign-off run and the floorplan and scan check |
+| `make signoff` | release 1.0 (every stage to GDS, the hand-off views, the whole sign-off run and the project's own checks), then ECO 1 (its stages, views, sign-off run and own checks); hours, outside CI |
 | `make gds`, `make views` | the routed layout and its GDS; abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in build/views |
 | `make place` | the flow through legalized placement with reports in build/flow/reports |
 | `make model` | the Murphi models, outside CI (about two minutes) |
@@ -177,6 +264,10 @@ installed `signoff` command; only its SIGNOFF PASS counts as signed off.
 | `make views-check` | reads each hand-off view back (LEF, Liberty against the routed timing, netlist with SPEF and SDC) |
 | `make eco` | the post-route ECO round on the routed database, a stage of the chain; a further round runs with `ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_4_eco_check.odb` set for flow/eco.tcl (runs/route_c6.rst) |
 | `make vectors` | regenerates tests/cases from the reference model |
+| `make eco-sources` | the patched copies of rtl/ and tb/ in build/eco/src |
+| `make eco1` | ECO 1 on build/flow/6_final.odb: reference synthesis, netlist patch, edit, route, final, GDS and views in build/eco |
+| `make eco1-signoff` | `make eco1`, the ECO's sign-off run (build/signoff/emb_slice_eco1) and every own check on the ECO layout (`make eco1-checks`) |
+| `make function-eco` | lock, design and bench of the ECO configuration, part of `make test` |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`.
 Build results go to `build/`.
