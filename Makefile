@@ -4,7 +4,7 @@ CONFIG := signoff/emb_slice.toml
 SIGNOFF := signoff run $(CONFIG)
 export TMPDIR := /tmp
 
-.PHONY: all test model vectors pytest function function-eco early check-floorplan signoff clean
+.PHONY: all test model vectors pytest function function-eco early check-floorplan signoff signoff-release clean
 
 all: place
 
@@ -38,17 +38,24 @@ check-floorplan: build/flow/3_place.odb
 	openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
 # release 1.0 (every stage to GDS, the hand-off views, the whole sign-off run and the project's own
-# checks), then ECO 1 on its final database (its stages, views, sign-off run and own checks); every
-# part always runs, and any one failing fails the target; the gate-level activity comes first,
-# since a fault entry of each sign-off run measures the power ratio from it
-signoff: gds views $(POWER_LOAD_VCD) $(POWER_LOAD_WINDOW) $(POWER_IDLE_VCD) $(POWER_IDLE_WINDOW) eco1 eco1-activity
+# checks) and ECO 1 on its final database (its stages, views, sign-off run and own checks), in two
+# branches that make runs side by side once the release's final database exists; every part
+# always runs, and any one failing fails the target; the gate-level activity comes first in each
+# branch, since a fault entry of each sign-off run measures the power ratio from it.
+# SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
+signoff:
+	@start=$$(date +%s); status=0; \
+	  $(MAKE) --no-print-directory -k -j 2 signoff-release eco1-signoff || status=1; \
+	  echo "signoff: whole target $$(( $$(date +%s) - start )) s"; exit $$status
+
+signoff-release: gds views $(POWER_LOAD_VCD) $(POWER_LOAD_WINDOW) $(POWER_IDLE_VCD) $(POWER_IDLE_WINDOW)
 	@status=0; start=$$(date +%s); \
-	  $(SIGNOFF) -j $(THREADS) --out build/signoff/emb_slice || status=1; \
+	  $(SIGNOFF) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/emb_slice || status=1; \
 	  echo "signoff: release sign-off run $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
-	  $(MAKE) -k own-checks || status=1; \
-	  echo "signoff: release own checks $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
-	  $(MAKE) eco1-signoff || status=1; \
-	  echo "signoff: ECO 1 sign-off run and own checks $$(( $$(date +%s) - start )) s"; exit $$status
+	  $(MAKE) --no-print-directory -k own-checks || status=1; \
+	  echo "signoff: release own checks $$(( $$(date +%s) - start )) s"; exit $$status
 
 # lock, design and bench of the ECO configuration, on the patched sources
 function-eco: eco-sources

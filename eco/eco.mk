@@ -108,9 +108,14 @@ $(ECO_BUILD)/gatesim/activity.hash: $(ECO_FLOW)/6_final.v $(ECO_SRC)/tb/emb_slic
 eco1-checks: eco1-activity
 	@$(ECO_MAKE) --no-print-directory -k $(ECO_CHECKS_VARS) own-checks
 
+# the own checks run in a sub-make of the ECO folder alone, so that they never read the release
+# folder's stamps while the release's own checks run beside them
 eco1-signoff: eco1 eco1-activity eco-sources
-	@status=0; signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/emb_slice_eco1 || status=1; \
-	  $(MAKE) --no-print-directory eco1-checks || status=1; exit $$status
+	@status=0; start=$$(date +%s); \
+	  signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/emb_slice_eco1 || status=1; \
+	  echo "signoff: ECO 1 sign-off run $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
+	  $(ECO_MAKE) --no-print-directory -k $(ECO_CHECKS_VARS) own-checks || status=1; \
+	  echo "signoff: ECO 1 own checks $$(( $$(date +%s) - start )) s"; exit $$status
 
 else ifeq ($(FLOW_BUILD),$(ECO_FLOW))
 
