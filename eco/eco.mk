@@ -124,3 +124,20 @@ $(ECO_FLOW)/2_1_floorplan.odb $(ECO_FLOW)/5_3_eco.odb:
 	@echo "eco: $@ is not built in the ECO folder"; exit 1
 
 endif
+
+# the three proofs of the surviving mutants, on the patched RTL: copies of the job files name the
+# patched sources, and the proofs' cut points are unchanged (the AHB slave is one of them)
+ECO_FORMAL := $(ECO_BUILD)/formal
+.PHONY: eco1-proofs $(FORMAL_JOBS:%=eco1-proof-%)
+eco1-proofs: $(FORMAL_JOBS:%=eco1-proof-%)
+
+$(ECO_FORMAL)/rtl/miss_ctrl.sv: $(ECO_SRC)/rtl/ahb_slave.sv
+	mkdir -p $(@D)
+	grep -v '\$$onehot0' $(ECO_SRC)/rtl/miss_ctrl.sv > $@.tmp
+	test $$(diff $(ECO_SRC)/rtl/miss_ctrl.sv $@.tmp | grep -c '^<') -eq 1
+	mv $@.tmp $@
+
+$(FORMAL_JOBS:%=eco1-proof-%): eco1-proof-%: formal/%.sby formal/%_checks.sv formal/prepare.ys $(ECO_FORMAL)/rtl/miss_ctrl.sv
+	sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' -e 's|^build/formal/rtl/|$(ECO_FORMAL)/rtl/|' formal/$*.sby > $(ECO_FORMAL)/$*.sby
+	test $$(grep -c '^$(ECO_SRC)/rtl/\|^$(ECO_FORMAL)/rtl/' $(ECO_FORMAL)/$*.sby) -eq 20
+	sby -f -d $(ECO_FORMAL)/$* $(ECO_FORMAL)/$*.sby
