@@ -66,7 +66,9 @@ $(ECO_SYNTH)/1_synth_flat.v: $(ECO_SYNTH)/1_synth_flat.hash
 	$(call flow_run,env FLOW_BUILD=$(ECO_SYNTH) $(OPENROAD),eco/flatten.tcl,$(ECO_SYNTH)/1_synth_flat.log)
 
 # the netlist difference, proved by a miter before any edit
+# (the first stamp of the ECO folder: flow_stamp makes only the release's folder)
 $(ECO_FLOW)/eco_patch.hash: $(FLOW_BUILD)/6_final.v $(ECO_SYNTH)/1_synth_flat.v eco/netlist_patch.py scripts/scan_shift.py flow_force
+	@mkdir -p $(ECO_FLOW)
 	$(call flow_stamp)
 $(ECO_FLOW)/eco_patch.tcl: $(ECO_FLOW)/eco_patch.hash
 	$(call flow_run,python3,eco/netlist_patch.py $(FLOW_BUILD)/6_final.v $(ECO_SYNTH)/1_synth_flat.v \

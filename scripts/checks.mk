@@ -22,8 +22,9 @@ $(FLOW_BUILD)/reports/slvt_share.txt: $(FLOW_BUILD)/slvt_share.hash
 	  status=$$?; grep "^slvt share\|^  " $(FLOW_BUILD)/slvt_share.log; \
 	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 
-# the activity comes from the gate-level runs of the final netlist
-$(POWER_LOAD_VCD) $(POWER_LOAD_WINDOW) $(POWER_IDLE_VCD) $(POWER_IDLE_WINDOW): $(GATESIM_NETLIST)
+# the activity comes from the gate-level runs of the final netlist; the four files are one group
+# target, so that make -j runs the bench once for all of them
+$(POWER_LOAD_VCD) $(POWER_LOAD_WINDOW) $(POWER_IDLE_VCD) $(POWER_IDLE_WINDOW) &: $(GATESIM_NETLIST)
 	$(MAKE) activity
 
 $(FLOW_BUILD)/power_ratio.hash: $(POWER_NETLIST) $(POWER_SPEF) $(POWER_LOAD_VCD) $(POWER_LOAD_WINDOW) \
