@@ -42,7 +42,8 @@ check-floorplan: build/flow/3_place.odb
 # branches that make runs side by side once the release's final database exists; every part
 # always runs, and any one failing fails the target; the gate-level activity comes first in each
 # branch, since a fault entry of each sign-off run measures the power ratio from it.
-# SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
+# SIGNOFF_FLAGS passes --record or --release to both sign-off runs, one of the two: the tool
+# refuses both in one run, since a release run compares its figures with the record.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 signoff:

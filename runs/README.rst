@@ -136,7 +136,7 @@ and the DRC count from detailed routing.
      - 21,615 with macros
      - 62,313 placed, 32 added, 13 removed
    * - E2 ECO 1
-     - as E1 (commit of these notes)
+     - as E1 (ECO stages of commit 9ff7082)
      - nets beside the change kept as routed nets in the router's copy; sign-off and own checks on the ECO layout
      - see eco1.rst
      - 0, 0
@@ -145,6 +145,16 @@ and the DRC count from detailed routing.
      - 0 on changed nets in the router
      - 21,615 with macros
      - 62,313 placed, 32 added, 13 removed
+   * - C8 and E3 release 1.0 and ECO 1 from an empty build folder
+     - 5252103 with eco/rtl.patch (commits ba9d5d0 and 34cd92b)
+     - ``make signoff`` in a clean checkout from an empty build folder, in two invocations (two faults of the make rules fixed between them); ``--release`` sign-off runs of both configurations by hand on the build: SIGNOFF PASS, 30 checks each; C8 byte for byte C7, E3 byte for byte E2
+     - +31.6 at sign-off, both
+     - 0, 0
+     - +8.4 at FF at sign-off, both
+     - 0
+     - as C7 and E2
+     - 21,613 and 21,615 with macros
+     - see eco1.rst
 
 Cell counts include the seven macros at synthesis and exclude taps after
 placement.
@@ -162,4 +172,4 @@ Records
 * `Macro gap, clock slot, useful skew and resistance-aware layers <route_c5.rst>`_ (C5)
 * `ECO round in the chain, Liberty models and the release run <route_c6.rst>`_ (C6)
 * `Release run from an empty build folder <release_c7.rst>`_ (C7)
-* `ECO 1: ERROR on unmapped AHB offsets <eco1.rst>`_ (E1, E2)
+* `ECO 1: ERROR on unmapped AHB offsets <eco1.rst>`_ (E1, E2, and C8 with E3)

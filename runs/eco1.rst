@@ -10,10 +10,11 @@ testbench, constraints and flow stay as they are. eco/rtl.patch and
 eco/tb.patch are applied by make to copies under build/eco/src, and the ECO's
 stages (eco/) run on build/flow/6_final.odb after the release chain.
 
-The runs below were made in the development checkout on the build of run C7
-(runs/release_c7.rst), whose release stages make found up to date by the
-hashes of their inputs. No run of ``make signoff`` from an empty build
-folder has been made with the ECO yet.
+Runs E1 and E2 below were made in the development checkout on the build of
+run C7 (runs/release_c7.rst), whose release stages make found up to date by
+the hashes of their inputs. Run E3 (at the end) built release 1.0 and the ECO
+with ``make signoff`` in a clean checkout from an empty build folder, and
+repeated E2's layout to the byte.
 
 RTL change
 ----------
@@ -151,8 +152,8 @@ the 2 nm between the corner rule and the spacing left 64 faults after ten
 passes, because pins on changed nets lie at the spacing from held wires, and
 was dropped.
 
-Run E2 (the route above, by the ECO stages of the commit that carries this
-record), ``signoff run signoff/emb_slice_eco1.toml -j 8 --record``, 00:27
+Run E2 (the route above, by the ECO stages of commit 9ff7082, which E3 ran
+unchanged), ``signoff run signoff/emb_slice_eco1.toml -j 8 --record``, 00:27
 to 01:06:
 
 .. code-block:: text
@@ -248,14 +249,142 @@ modes. The Liberty models differ in the area (21,287.4 against 21,285.3 um2)
 and in the capacitance and arcs of the AHB inputs. The views check read
 every one back (above).
 
+Run E3: ``make signoff`` from an empty build folder
+---------------------------------------------------
+
+A clean clone of commit ba9d5d0, with an empty build folder, ran
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS="--release --record"``
+from 02:15. In that commit ``make signoff`` builds the release chain, and
+once the release's final database exists it runs two branches side by side
+(``make -j 2``): the release's GDS, views, activity, sign-off run and own
+checks, and the ECO's stages, views, activity, sign-off run and own checks.
+The ECO's reference synthesis ran beside the release's first stages. The
+release part of the run is called C8.
+
+The first invocation built the release chain to its final database, its GDS
+and its views, and then stopped on two faults of the make rules that E2's
+build had hidden:
+
+- The ECO's first stamp is written in build/eco/flow, which nothing had made
+  on an empty build folder (``cannot create build/eco/flow/eco_patch.hash.new:
+  Directory nonexistent``).
+- The four activity files were one rule with four targets, so ``make -j 2``
+  ran the gate-level bench four times side by side, and the runs spoiled each
+  other's stamps and objects (``mv: cannot stat 'build/flow/5_3_eco.hash.new'``,
+  ``ld: ... file format not recognized``).
+
+Commit 34cd92b fixes both (the rule makes the ECO folder; the activity
+files are a group target). The clone was brought to that commit, the
+activity folder of the failed benches removed, and ``make signoff`` run
+again with the same settings in the same build folder from 06:10. It found
+every release stage up to date by the hashes of its inputs and rebuilt
+none. Its two sign-off runs stopped after one second:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+since the tool takes ``--release`` and ``--record`` only in separate runs.
+Every other part ran and passed, and the target failed on those two runs
+(2,807 s). The two sign-off runs were then made by hand on the same build
+with ``--release`` alone (below). runs/signoff.csv needed no new record:
+both release runs passed their record check against it.
+
+Stage times on this machine, with 8 threads (the first invocation shared
+the machine with two CI runs and the mutant proofs, so its placement,
+clock-tree and global-route stages took 20% to 50% longer than on C7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - Release chain, synthesis to final database (C8)
+     - 13,000 s (detailed route 4,677 s, post-route ECO round 4,516 s)
+   * - Release GDS and picture, views
+     - 65 s, 565 s
+   * - ECO reference synthesis and flattening (beside the release chain)
+     - 259 s and 13 s
+   * - ECO netlist patch, edit, route, final
+     - 123 s, 86 s, 587 s, 129 s
+   * - ECO GDS and picture, views
+     - 42 s, 522 s
+   * - First invocation (to the two faults above)
+     - 14,045 s (3 h 54 min)
+   * - Second invocation (activity, ECO stages, own checks of both layouts)
+     - 2,807 s (47 min); release own checks 602 s, ECO own checks 700 s
+   * - ``signoff run signoff/emb_slice.toml --release -j 6``
+     - 2,400 s, beside the ECO's own checks and sign-off run
+   * - ``signoff run signoff/emb_slice_eco1.toml --release -j 6``
+     - 2,050 s, beside the release's sign-off run
+
+C8 equals C7 byte for byte in the final DEF and netlist, and in the LEF,
+the Liberty models and the SDC of the views. E3 equals E2 byte for byte in
+the netlist patch, the routed DEF of the copy, the final DEF and netlist,
+and every view of 1.1. The SPEF files differ only in their ``*DATE`` line,
+and the GDS files, compared record by record with the library and structure
+dates left out, not at all.
+
+Release sign-off run on C8's build:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 330 s
+   PASS  routing      6 of 6 items passed, 1439 s
+   PASS  drc          3 of 3 items passed, 2066 s
+   PASS  faults       8 of 8 items passed, 239 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS emb_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+ECO sign-off run on E3's build:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 491 s
+   PASS  equiv        6 of 6 items passed, 493 s
+   PASS  frozen       7 of 7 items passed, 510 s
+   PASS  routing      6 of 6 items passed, 1382 s
+   PASS  drc          3 of 3 items passed, 1822 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 117 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS emb_slice_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+Both reports give the verdict PASS with the release bars applied. The
+record check, which E2 did not judge since it wrote the record, compared
+E3's figures with runs/signoff.csv and passed. The frozen check's figures
+are E2's: 32 cells added, 13 removed, 0 resized, 0 moved, 78 nets rerouted.
+
+Own checks of the second invocation, on both layouts (the ECO's lines):
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 16 of 16 chains, 514 to 515 flops, 8239 scan flops, 3 lockups, pattern 579 bits
+   RESET X PASS: six control outputs known for 445.9 ns after the release (379 clk cycles), 0 unknown events
+   slvt share: pass, 0.0% of the cells are SLVT, limit 35.0%
+   insertion delay core_clk SS: 8171 sinks, latest 309.2 ps at misses/m0_ce_q$_SDFF_PP0_/CLK, ...
+   idle to load 13.82%, limit 15.0%
+   check_floorplan: all checks passed
+   pass: lef-size, lef-pins, lef-supply, lef-obstructions, liberty-SS, liberty-TT, liberty-FF, spef, sdc-func, sdc-shift
+
+The release's own checks read C7's figures: insertion delay 309.2, 228.0
+and 185.6 ps, idle to load 13.80%, SLVT 0% of 62,294 cells, 16 chains
+shifted intact, reset X pass, floorplan rules and views read back.
+
+The three proofs of the surviving mutants, run again on the patched RTL by
+``make eco1-proofs`` in the development checkout, passed (promote_stall
+23 s, refused_promote 364 s, drain_mark 3,777 s beside the flow).
+
 Not run
 -------
 
-- ``make signoff`` from an empty build folder, which builds 1.0 and then the
-  ECO in one command. By the stage times of C7 (4 h 17 min), the ECO's
-  stages on E2 (about 37 min), its sign-off run (38 min) and its own checks
-  (about 25 min), it takes about 6 h on this machine.
-- ``signoff run signoff/emb_slice_eco1.toml --release`` on such a build.
-- The proofs of the three surviving mutants (``make proofs``) were not run
-  again on the patched RTL; the survivors are those of 1.0, in files that the
-  ECO does not change.
+- One uninterrupted ``make signoff`` from an empty build folder that ends in
+  both sign-off verdicts: E3 took two invocations (the make faults above),
+  and its sign-off runs were made by hand after the second. With the fixes
+  of 34cd92b and ``SIGNOFF_FLAGS=--release``, the target runs both sign-off
+  runs itself, but it has not been run so from end to end; by E3's times it
+  takes about 5 h (3 h 54 min to the release's
+  views, then about 40 min of ECO stages and views, 40 min of sign-off and
+  12 min of own checks on the longer branch).
+- The router in the copy still reports 12 faults between unchanged nets
+  (Routing); sign-off's routing and DRC checks judged the layout clean.

@@ -19,10 +19,15 @@ the byte in the final DEF and netlist.
 
 Release 1.1 is release 1.0 with ECO 1: a transfer to an unmapped AHB offset
 now gets the ERROR response. The ECO is a scripted stage on 1.0's routed
-database, with its own sign-off configuration. Its sign-off run E2, made on
-C7's build, reads `SIGNOFF PASS emb_slice_eco1`, and every own check passes
-on the ECO layout. No run of `make signoff` from an empty build folder has
-yet built 1.0 and the ECO in one command (Release 1.1 below).
+database, with its own sign-off configuration. Run E3 built 1.0 (as run C8)
+and the ECO with `make signoff` in a clean checkout from an empty build
+folder, in two invocations (commits ba9d5d0 and 34cd92b, the second after
+two faults of the make rules were fixed), and the two sign-off runs with
+`--release` on that build read `SIGNOFF PASS emb_slice` and `SIGNOFF PASS
+emb_slice_eco1`; every own check passes on both layouts. C8 repeats C7, and
+E3 repeats E2 (the ECO run on C7's build), to the byte in the final DEF and
+netlist. One uninterrupted `make signoff` that ends in both verdicts has not
+yet been run (Release 1.1 below).
 
 ![Units, macros and upper-layer wiring of the routed slice](doc/emb_slice.png)
 
@@ -32,9 +37,11 @@ Figures come from run C7 (runs/release_c7.rst): `make signoff` at commit
 615c817 from an empty build folder, with the RTL of commit 5252103 and the
 flow of commit 15a293a, its sign-off run and the own checks on the same
 build. They equal those of run C6 (runs/route_c6.rst), which built the same
-layout and whose sign-off run renewed runs/signoff.csv. Commits after
-15a293a change only documents, runs/signoff.csv, the run records and the
-pictures.
+layout and whose sign-off run renewed runs/signoff.csv, and to those of run
+C8, the release part of run E3 (Release 1.1), which built the layout again
+from an empty build folder at commit ba9d5d0 and whose `--release` sign-off
+run read the same. Commits after 15a293a leave the release's RTL,
+constraints and flow scripts as they are.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -79,9 +86,10 @@ four-state reset, SLVT share, insertion delay, idle-to-load power, floorplan
 rules on the final database), each seen failing once on a bad input through
 the `[[fault]]` entries of the sign-off configuration.
 
-ECO 1 (release 1.1) is closed on run E2: its patches, stages, sign-off
-configuration with its frozen table and goals, and its sign-off run and own
-checks on the ECO layout (Release 1.1).
+ECO 1 (release 1.1) is closed on runs E2 and E3: its patches, stages,
+sign-off configuration with its frozen table and goals, its sign-off run
+with the release bars and its own checks on the ECO layout, built from an
+empty build folder (Release 1.1).
 
 The post-route ECO round is a stage of the chain. It extracts its input in a
 session of its own, repairs slew, setup and hold on those parasitics, locks
@@ -125,10 +133,9 @@ Open:
   at LANES = 4), and the miss control is 13,852 cells against the plan's 3,500.
 - On this machine C7's detailed route took 79 minutes and the ECO round 78,
   and `make signoff` took 4 h 17 min from an empty build folder.
-- ECO 1 (release 1.1) is signed off on run E2, made on C7's build; `make
-  signoff` from an empty build folder, which now builds 1.0 and then the ECO,
-  has not been run, and neither has the ECO configuration's `--release` run
-  (Release 1.1).
+- `make signoff` has built 1.0 and ECO 1 from an empty build folder only in
+  two invocations, with the sign-off runs made by hand after them (Release
+  1.1).
 
 ## Release 1.0
 
@@ -172,30 +179,34 @@ and its sign-off figures as in C7. The change is eco/rtl.patch and
 eco/tb.patch, which make applies to copies under build/eco/src, and the ECO's
 stages in eco/, which run on build/flow/6_final.odb after the release chain:
 
-| Stage | What it does | Time on E2 |
-|---|---|---|
-| reference synthesis | the patched RTL by the release's synthesis script, flattened | 199 s and 12 s |
-| netlist patch | the changed endpoints from a miter of the routed netlist and the reference, the reference's cones copied up to nets that already exist, the patched netlist proved against the reference | 146 s |
-| edit | 32 cells added beside the AHB slave with every start cell locked, 13 cells without loads removed, wires of the 65 nets whose pins changed destroyed | 89 s |
-| route | only the changed nets routed, in a copy where every other net is held (runs/eco1.rst, Routing); their wiring written back into the edited database and every net compared with its source | 852 s |
-| final | extraction, final database, DEF, netlist and SPEF | 207 s |
-| GDS and views | by the release's own rules, in build/eco | 67 s and 651 s (beside the sign-off run) |
+| Stage | What it does | Time on E2 | Time on E3 |
+|---|---|---|---|
+| reference synthesis | the patched RTL by the release's synthesis script, flattened | 199 s and 12 s | 259 s and 13 s (beside the release chain) |
+| netlist patch | the changed endpoints from a miter of the routed netlist and the reference, the reference's cones copied up to nets that already exist, the patched netlist proved against the reference | 146 s | 123 s |
+| edit | 32 cells added beside the AHB slave with every start cell locked, 13 cells without loads removed, wires of the 65 nets whose pins changed destroyed | 89 s | 86 s |
+| route | only the changed nets routed, in a copy where every other net is held (runs/eco1.rst, Routing); their wiring written back into the edited database and every net compared with its source | 852 s | 587 s |
+| final | extraction, final database, DEF, netlist and SPEF | 207 s | 129 s |
+| GDS and views | by the release's own rules, in build/eco | 67 s and 651 s (beside the sign-off run) | 42 s and 522 s (beside the release's sign-off run) |
 
-ECO 1's figures come from run E2 (runs/eco1.rst): the ECO's stages of the
-commit that carries these notes and its sign-off run `signoff run
-signoff/emb_slice_eco1.toml -j 8 --record`, with `make eco1-checks`, in the
-development checkout on the build of C7, whose release stages make found up
-to date. runs/signoff.csv holds the figures of both configurations. The configuration signoff/emb_slice_eco1.toml includes the same
+ECO 1's figures come from runs E2 and E3 (runs/eco1.rst), which built the
+same ECO layout to the byte. E2 ran the ECO's stages in the development
+checkout on the build of C7, whose release stages make found up to date, and
+its sign-off run `signoff run signoff/emb_slice_eco1.toml -j 8 --record`
+renewed runs/signoff.csv, which holds the figures of both configurations.
+E3 ran `make signoff` in a clean checkout from an empty build folder
+(release part C8, identical to C7), and then `signoff run
+signoff/emb_slice_eco1.toml --release -j 6` on its build. The configuration
+signoff/emb_slice_eco1.toml includes the same
 limits file, names the patched sources in eco/design.json, takes the patched
 RTL's synthesis as files.synth, and freezes ports, pins, pin order, outline,
 clock tree and placement against 1.0's final database.
 
-| Target | Limit | Result on E2 | 1.0 (C7) |
+| Target | Limit | Result on E2 and E3 | 1.0 (C7, C8) |
 |---|---|---|---|
 | Cells added, removed, resized, moved | 32, 13, 0, 0 at most (ECO goals) | 32, 13, 0, 0 | |
 | Nets rerouted | 78 at most (ECO goal: 65 nets whose pins changed, 13 removed) | 78 | |
 | Frozen ports, pins, pin order, outline, clock tree, placement | no change beyond the removed cells | 7 of 7 items | |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS emb_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record` | 30 passed |
+| Sign-off | SIGNOFF PASS | E2: `SIGNOFF PASS emb_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record`; E3 with `--release`: `SIGNOFF PASS emb_slice_eco1: 31 passed; not applicable: antenna, rebuilt, levels` | 30 passed (C8 with `--release`: `SIGNOFF PASS emb_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels`) |
 | Setup at 850 MHz, SS, with OCV | slack >= 0 (aim +15 ps) | +31.6 ps in func, +819.7 ps in shift | +31.6 ps, +819.7 ps |
 | Hold at SS, TT and FF | slack >= 0 (aim +5 ps) | +25.2, +16.4, +8.4 ps at SS, TT, FF, the same in both modes | +25.2, +16.4, +8.4 ps |
 | Core clock insertion delay | <= 350 ps (aim 330 ps) | 309.2, 228.0, 185.6 ps at SS, TT, FF (own script) | 309.2, 228.0, 185.6 ps |
@@ -203,7 +214,7 @@ clock tree and placement against 1.0's final database.
 | Static IR drop per rail | <= 3% | 2.89% (20.3 mV) on VDD, 2.66% on VSS | 2.89%, 2.66% |
 | SLVT share | <= 35% | 0% of 62,313 cells (own script) | 0% of 62,294 |
 | Scan | 16 balanced chains | 16 chains of 514 to 515 flip-flops shifted intact; four-state reset passes (own scripts) | the same |
-| Bench, coverage, mutants | the bench passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass (hit 100%, sustained 91.4%), 100% and 100%, 28 of 30 and 19 of 20 | the same |
+| Bench, coverage, mutants | the bench passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass (hit 100%, sustained 91.4%), 100% and 100%, 28 of 30 and 19 of 20; the three survivors proved unobservable on the patched RTL too (`make eco1-proofs`) | the same |
 
 The hand-off views of 1.1 are built by `make eco1` in build/eco/views, and
 `make eco1-checks` reads each one back: the GDS (`build/eco/flow/6_final.gds`),
@@ -214,12 +225,16 @@ capacitances and arcs, where the new cells hang.
 
 Open for 1.1:
 
-- No run of `make signoff` from an empty build folder has built 1.0 and the
-  ECO in one command. The ECO's figures come from E2, on C7's build. From the
-  stage times above, C7's 4 h 17 min, the ECO's sign-off run (38 min) and
-  its own checks (about 25 min), such a run takes about 6 h on this machine.
-- `signoff run signoff/emb_slice_eco1.toml --release` has not been run on such
-  a build.
+- `make signoff` built 1.0 and the ECO from an empty build folder in two
+  invocations: the first (3 h 54 min, commit ba9d5d0) built the release to
+  its views and stopped on two faults of the make rules that E2's build had
+  hidden (the ECO folder was never made, and make -j 2 ran the gate-level
+  bench four times side by side); the second, after the fix in 34cd92b, redid
+  none of the release's stages and ran the ECO's stages and every own check
+  on both layouts (47 min). Its two sign-off runs stopped at once, because
+  the tool refuses `--release` and `--record` in one run, so both `--release`
+  runs were made by hand on that build (40 and 34 min, side by side). One uninterrupted `make signoff SIGNOFF_FLAGS=--release` from an
+  empty folder has not been run; by E3's times it takes about 5 h.
 - The router in the copy reports 12 faults between unchanged nets that it
   reads differently from the release's router (runs/eco1.rst, Routing); the
   stage stops only on faults on changed nets, and sign-off's routing and DRC
@@ -256,7 +271,7 @@ installed `signoff` command; only its SIGNOFF PASS counts as signed off.
 | Command | What it does |
 |---|---|
 | `make test` | the landing test: model tests, sign-off lock, design, bench, coverage and mutants, lock, design and bench of the ECO configuration, the flow through scan stitching and legalized placement, the early sign-off run and the floorplan and scan check |
-| `make signoff` | release 1.0 (every stage to GDS, the hand-off views, the whole sign-off run and the project's own checks), then ECO 1 (its stages, views, sign-off run and own checks); hours, outside CI |
+| `make signoff` | release 1.0 (every stage to GDS, the hand-off views, the whole sign-off run and the project's own checks) and ECO 1 (its stages, views, sign-off run and own checks), the two side by side once 1.0's final database exists; `SIGNOFF_FLAGS=--release` or `--record` goes to both sign-off runs; about 5 h, outside CI |
 | `make gds`, `make views` | the routed layout and its GDS; abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in build/views |
 | `make place` | the flow through legalized placement with reports in build/flow/reports |
 | `make model` | the Murphi models, outside CI (about two minutes) |
@@ -267,6 +282,7 @@ installed `signoff` command; only its SIGNOFF PASS counts as signed off.
 | `make eco-sources` | the patched copies of rtl/ and tb/ in build/eco/src |
 | `make eco1` | ECO 1 on build/flow/6_final.odb: reference synthesis, netlist patch, edit, route, final, GDS and views in build/eco |
 | `make eco1-signoff` | `make eco1`, the ECO's sign-off run (build/signoff/emb_slice_eco1) and every own check on the ECO layout (`make eco1-checks`) |
+| `make eco1-proofs` | the three proofs of the surviving mutants on the patched RTL (about an hour) |
 | `make function-eco` | lock, design and bench of the ECO configuration, part of `make test` |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`.
