@@ -233,8 +233,9 @@ Open for 1.1:
   none of the release's stages and ran the ECO's stages and every own check
   on both layouts (47 min). Its two sign-off runs stopped at once, because
   the tool refuses `--release` and `--record` in one run, so both `--release`
-  runs were made by hand on that build (40 and 34 min, side by side). One uninterrupted `make signoff SIGNOFF_FLAGS=--release` from an
-  empty folder has not been run; by E3's times it takes about 5 h.
+  runs were made by hand on that build (40 and 34 min, side by side). One
+  uninterrupted `make signoff SIGNOFF_FLAGS=--release` from an empty folder
+  has not been run; by E3's times it takes about 5 h.
 - The router in the copy reports 12 faults between unchanged nets that it
   reads differently from the release's router (runs/eco1.rst, Routing); the
   stage stops only on faults on changed nets, and sign-off's routing and DRC
