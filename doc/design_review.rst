@@ -277,7 +277,7 @@ those of the patched bench in eco/.
      - Severity
      - Fix
      - Covered by
-   * - E1
+   * - U1
      - The ERROR response takes two cycles, and AHB-Lite pipelines the next
        address phase into the second one. A slave that decodes that phase
        only from IDLE, or that holds ``hreadyout`` low one cycle too long,
@@ -289,7 +289,7 @@ those of the patched bench in eco/.
        by its own address and size.
      - ``ahb`` (unmapped after unmapped, mapped after unmapped and unmapped
        after mapped, pipelined; NONSEQ and SEQ bursts of the sweep)
-   * - E2
+   * - U2
      - An unmapped transfer meets a reset: in the first cycle after the
        fabric reset ends, while the bridge still closes an aborted access, or
        during a core reset and the initialization walk, where a mapped
@@ -301,7 +301,7 @@ those of the patched bench in eco/.
      - ``fabric_reset`` (ten resets, an unmapped transfer taken at edge
        ``m + 2``), ``core_reset`` (unmapped transfers through three resets,
        near both ends of the window)
-   * - E3
+   * - U3
      - The map depends on ``LANES``: SEED[4] to SEED[7] (0x030 to 0x03C) are
        mapped at 8 and unmapped at 4. A decode written for one size answers
        the other wrongly, and an unmapped write that reached the core would
@@ -313,7 +313,7 @@ those of the patched bench in eco/.
        count of mapped words checked against the map at the built size, and
        every register and counter read back); the unit bench of the AHB
        slave at ``LANES`` = 4 and 8
-   * - E4
+   * - U4
      - A functional patch that misses an endpoint, or reuses a net that
        differs from the reference in a few input patterns: random
        simulation of the two netlists met the difference at ``error_q`` in
@@ -325,7 +325,7 @@ those of the patched bench in eco/.
        edit.
      - The netlist patch's own proof, and sign-off's equivalence check on
        the ECO layout
-   * - E5
+   * - U5
      - The router, given the edited database, rips up and reroutes nets
        across the whole die: its first pass had reached 10% after 4.5
        minutes.

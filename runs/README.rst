@@ -147,7 +147,17 @@ and the DRC count from detailed routing.
      - 62,313 placed, 32 added, 13 removed
    * - C8 and E3 release 1.0 and ECO 1 from an empty build folder
      - 5252103 with eco/rtl.patch (commits ba9d5d0 and 34cd92b)
-     - ``make signoff`` in a clean checkout from an empty build folder, in two invocations (two faults of the make rules fixed between them); ``--release`` sign-off runs of both configurations by hand on the build: SIGNOFF PASS, 30 checks each; C8 byte for byte C7, E3 byte for byte E2
+     - ``make signoff`` in a clean checkout from an empty build folder, in two invocations (two faults of the make rules fixed between them); ``--release`` sign-off runs of both configurations by hand on the build: SIGNOFF PASS, 30 checks passed for 1.0 and 31 for the ECO; C8 byte for byte C7, E3 byte for byte E2
+     - +31.6 at sign-off, both
+     - 0, 0
+     - +8.4 at FF at sign-off, both
+     - 0
+     - as C7 and E2
+     - 21,613 and 21,615 with macros
+     - see eco1.rst
+   * - C9 and E4 release 1.0 and ECO 1 from an empty build folder, one command
+     - 5252103 with eco/rtl.patch (commit eaa4ae5)
+     - one ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout from an empty build folder, 18,777 s: every stage, views, both sign-off runs (SIGNOFF PASS, 30 checks passed for 1.0 and 31 for the ECO) and every own check on both layouts; C9 byte for byte C7, E4 byte for byte E2
      - +31.6 at sign-off, both
      - 0, 0
      - +8.4 at FF at sign-off, both
@@ -172,4 +182,4 @@ Records
 * `Macro gap, clock slot, useful skew and resistance-aware layers <route_c5.rst>`_ (C5)
 * `ECO round in the chain, Liberty models and the release run <route_c6.rst>`_ (C6)
 * `Release run from an empty build folder <release_c7.rst>`_ (C7)
-* `ECO 1: ERROR on unmapped AHB offsets <eco1.rst>`_ (E1, E2, and C8 with E3)
+* `ECO 1: ERROR on unmapped AHB offsets <eco1.rst>`_ (E1, E2, C8 with E3, and C9 with E4)

@@ -12,9 +12,10 @@ stages (eco/) run on build/flow/6_final.odb after the release chain.
 
 Runs E1 and E2 below were made in the development checkout on the build of
 run C7 (runs/release_c7.rst), whose release stages make found up to date by
-the hashes of their inputs. Run E3 (at the end) built release 1.0 and the ECO
-with ``make signoff`` in a clean checkout from an empty build folder, and
-repeated E2's layout to the byte.
+the hashes of their inputs. Run E3 built release 1.0 and the ECO with
+``make signoff`` in a clean checkout from an empty build folder, in two
+invocations, and repeated E2's layout to the byte. Run E4 (at the end) did
+the same in one invocation, with both sign-off runs inside it.
 
 RTL change
 ----------
@@ -48,7 +49,7 @@ by SAT in ABC, found four endpoints that differ:
 The pattern counts are from a random simulation of 32,768 patterns, which
 the script uses only to find nets of the routed netlist that can be reused.
 An earlier run of it with uniform patterns missed ``error_q`` altogether,
-which is why the change itself comes from the miter (design review, E4).
+which is why the change itself comes from the miter (design review, U4).
 
 The reference's cone in front of each changed endpoint is copied, and cut
 wherever a net of the routed netlist carries the same values (30 nets
@@ -375,16 +376,79 @@ The three proofs of the surviving mutants, run again on the patched RTL by
 ``make eco1-proofs`` in the development checkout, passed (promote_stall
 23 s, refused_promote 364 s, drain_mark 3,777 s beside the flow).
 
-Not run
--------
+Run E4: one ``make signoff`` from an empty build folder
+-------------------------------------------------------
 
-- One uninterrupted ``make signoff`` from an empty build folder that ends in
-  both sign-off verdicts: E3 took two invocations (the make faults above),
-  and its sign-off runs were made by hand after the second. With the fixes
-  of 34cd92b and ``SIGNOFF_FLAGS=--release``, the target runs both sign-off
-  runs itself, but it has not been run so from end to end; by E3's times it
-  takes about 5 h (3 h 54 min to the release's
-  views, then about 40 min of ECO stages and views, 40 min of sign-off and
-  12 min of own checks on the longer branch).
+A clean clone of commit eaa4ae5, with an empty build folder, ran
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release`` once, from
+08:02 to 13:15, with nothing else running on the machine. The release part
+of the run is called C9. The target ended without an error, and its last
+lines read:
+
+.. code-block:: text
+
+   SIGNOFF PASS emb_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   signoff: release sign-off run 2600 s
+   signoff: release own checks 933 s
+   SIGNOFF PASS emb_slice_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: ECO 1 sign-off run 1907 s
+   signoff: ECO 1 own checks 449 s
+   signoff: whole target 18777 s
+
+Both report.json files give the verdict PASS, with ``release`` true and
+tool version 1.6d. The record check passed in both (20 of 20 items), so
+runs/signoff.csv holds E4's figures as they are.
+
+Stage times (8 threads; the ECO's stages and views ran beside the
+release's sign-off run, the ECO route 909 s against E3's 587 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - Release synthesis (beside it, the ECO's reference synthesis 203 s
+       and 14 s)
+     - about 200 s
+   * - Floorplan, taps, grid, scan, global placement, stitch, placement
+     - 209, 17, 80, 7, 550, 8, 102 s
+   * - Clock tree, shift-mode hold, hold at FF
+     - 546, 51, 48 s
+   * - Global route, detailed route, post-route ECO round
+     - 952, 4,565, 5,718 s
+   * - Final, GDS and picture, views
+     - 192 s, 48 s, 467 s
+   * - Release: from the start to its views
+     - about 13,750 s (3 h 49 min)
+   * - Release branch: sign-off run, own checks
+     - 2,600 s, 933 s
+   * - ECO branch: netlist patch, edit, route, final
+     - 119, 72, 909, 161 s
+   * - ECO branch: GDS and picture, views
+     - 56 s, 562 s
+   * - ECO branch: sign-off run, own checks
+     - 1,907 s, 449 s
+   * - Whole target
+     - 18,777 s (5 h 13 min)
+
+The route stage's line reads ``eco route: 0 faults on changed nets, 12
+between unchanged nets``, as in E2 and E3. Own checks on the ECO layout:
+scan shift 16 of 16 chains (514 to 515 flops, 8,239 scan flops, 3 lockups),
+reset X pass, SLVT 0.0% of 62,313 cells, insertion delay 309.2, 228.0 and
+185.6 ps at SS, TT and FF, idle to load 13.82% (idle 1.421 mW, load
+10.283 mW), floorplan rules and every view read back. On the release
+layout: the same, with 62,294 cells and 13.80% (idle 1.418 mW, load
+10.279 mW).
+
+C9 equals C7 (the development build) byte for byte in the final DEF and
+netlist, the LEF, the three Liberty models, the netlist view and both SDC
+files. E4 equals E2 byte for byte in the ECO's final DEF and netlist and in
+every view of 1.1. The SPEF files differ only in their ``*DATE`` line, and
+the GDS files of both layouts, compared record by record with the dates
+left out, not at all (11,638,308 and 11,642,044 records).
+
+Still open
+----------
+
 - The router in the copy still reports 12 faults between unchanged nets
   (Routing); sign-off's routing and DRC checks judged the layout clean.

@@ -19,15 +19,13 @@ the byte in the final DEF and netlist.
 
 Release 1.1 is release 1.0 with ECO 1: a transfer to an unmapped AHB offset
 now gets the ERROR response. The ECO is a scripted stage on 1.0's routed
-database, with its own sign-off configuration. Run E3 built 1.0 (as run C8)
-and the ECO with `make signoff` in a clean checkout from an empty build
-folder, in two invocations (commits ba9d5d0 and 34cd92b, the second after
-two faults of the make rules were fixed), and the two sign-off runs with
-`--release` on that build read `SIGNOFF PASS emb_slice` and `SIGNOFF PASS
-emb_slice_eco1`; every own check passes on both layouts. C8 repeats C7, and
-E3 repeats E2 (the ECO run on C7's build), to the byte in the final DEF and
-netlist. One uninterrupted `make signoff` that ends in both verdicts has not
-yet been run (Release 1.1 below).
+database, with its own sign-off configuration. Run E4 (release part C9) ran
+`make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release` once, in a
+clean checkout of commit eaa4ae5 from an empty build folder: it built 1.0
+and the ECO to their views, and its two sign-off runs read `SIGNOFF PASS
+emb_slice` and `SIGNOFF PASS emb_slice_eco1`; every own check passes on both
+layouts. The command took 5 h 13 min. C9 repeats C7 and C8, and E4 repeats E2
+and E3, to the byte in the final DEF and netlist and in every view.
 
 ![Units, macros and upper-layer wiring of the routed slice](doc/emb_slice.png)
 
@@ -38,9 +36,9 @@ Figures come from run C7 (runs/release_c7.rst): `make signoff` at commit
 flow of commit 15a293a, its sign-off run and the own checks on the same
 build. They equal those of run C6 (runs/route_c6.rst), which built the same
 layout and whose sign-off run renewed runs/signoff.csv, and to those of run
-C8, the release part of run E3 (Release 1.1), which built the layout again
-from an empty build folder at commit ba9d5d0 and whose `--release` sign-off
-run read the same. Commits after 15a293a leave the release's RTL,
+C8 and C9, the release parts of runs E3 and E4 (Release 1.1), which built
+the layout again from an empty build folder at commits ba9d5d0 and eaa4ae5
+and whose `--release` sign-off runs read the same. Commits after 15a293a leave the release's RTL,
 constraints and flow scripts as they are.
 
 | Target | Limit | Result | Run |
@@ -86,10 +84,10 @@ four-state reset, SLVT share, insertion delay, idle-to-load power, floorplan
 rules on the final database), each seen failing once on a bad input through
 the `[[fault]]` entries of the sign-off configuration.
 
-ECO 1 (release 1.1) is closed on runs E2 and E3: its patches, stages,
+ECO 1 (release 1.1) is closed on runs E2, E3 and E4: its patches, stages,
 sign-off configuration with its frozen table and goals, its sign-off run
-with the release bars and its own checks on the ECO layout, built from an
-empty build folder (Release 1.1).
+with the release bars and its own checks on the ECO layout, all made by one
+`make signoff` from an empty build folder in E4 (Release 1.1).
 
 The post-route ECO round is a stage of the chain. It extracts its input in a
 session of its own, repairs slew, setup and hold on those parasitics, locks
@@ -133,9 +131,6 @@ Open:
   at LANES = 4), and the miss control is 13,852 cells against the plan's 3,500.
 - On this machine C7's detailed route took 79 minutes and the ECO round 78,
   and `make signoff` took 4 h 17 min from an empty build folder.
-- `make signoff` has built 1.0 and ECO 1 from an empty build folder only in
-  two invocations, with the sign-off runs made by hand after them (Release
-  1.1).
 
 ## Release 1.0
 
@@ -170,7 +165,7 @@ to a word offset that the register map does not list at the built `LANES`
 completes with the two-cycle ERROR response and has no effect; in 1.0 it got
 OKAY and read 0. doc/interface.rst gives the mapped offsets, which response
 holds where two ERROR causes meet, and the release from which each behaviour
-holds; doc/design_review.rst lists the hazards of the change (E1 to E5) with
+holds; doc/design_review.rst lists the hazards of the change (U1 to U5) with
 the tests that cover them.
 
 The released RTL and testbench are locked, and the constraints and flow
@@ -179,34 +174,39 @@ and its sign-off figures as in C7. The change is eco/rtl.patch and
 eco/tb.patch, which make applies to copies under build/eco/src, and the ECO's
 stages in eco/, which run on build/flow/6_final.odb after the release chain:
 
-| Stage | What it does | Time on E2 | Time on E3 |
-|---|---|---|---|
-| reference synthesis | the patched RTL by the release's synthesis script, flattened | 199 s and 12 s | 259 s and 13 s (beside the release chain) |
-| netlist patch | the changed endpoints from a miter of the routed netlist and the reference, the reference's cones copied up to nets that already exist, the patched netlist proved against the reference | 146 s | 123 s |
-| edit | 32 cells added beside the AHB slave with every start cell locked, 13 cells without loads removed, wires of the 65 nets whose pins changed destroyed | 89 s | 86 s |
-| route | only the changed nets routed, in a copy where every other net is held (runs/eco1.rst, Routing); their wiring written back into the edited database and every net compared with its source | 852 s | 587 s |
-| final | extraction, final database, DEF, netlist and SPEF | 207 s | 129 s |
-| GDS and views | by the release's own rules, in build/eco | 67 s and 651 s (beside the sign-off run) | 42 s and 522 s (beside the release's sign-off run) |
+| Stage | What it does | Time on E2 | Time on E3 | Time on E4 |
+|---|---|---|---|---|
+| reference synthesis | the patched RTL by the release's synthesis script, flattened | 199 s and 12 s | 259 s and 13 s (beside the release chain) | 203 s and 14 s (beside the release chain) |
+| netlist patch | the changed endpoints from a miter of the routed netlist and the reference, the reference's cones copied up to nets that already exist, the patched netlist proved against the reference | 146 s | 123 s | 119 s |
+| edit | 32 cells added beside the AHB slave with every start cell locked, 13 cells without loads removed, wires of the 65 nets whose pins changed destroyed | 89 s | 86 s | 72 s |
+| route | only the changed nets routed, in a copy where every other net is held (runs/eco1.rst, Routing); their wiring written back into the edited database and every net compared with its source | 852 s | 587 s | 909 s (beside the release's sign-off run) |
+| final | extraction, final database, DEF, netlist and SPEF | 207 s | 129 s | 161 s |
+| GDS and views | by the release's own rules, in build/eco | 67 s and 651 s (beside the sign-off run) | 42 s and 522 s (beside the release's sign-off run) | 56 s and 562 s (the same) |
 
-ECO 1's figures come from runs E2 and E3 (runs/eco1.rst), which built the
-same ECO layout to the byte. E2 ran the ECO's stages in the development
+ECO 1's figures come from runs E2, E3 and E4 (runs/eco1.rst), which built
+the same ECO layout to the byte. E2 ran the ECO's stages in the development
 checkout on the build of C7, whose release stages make found up to date, and
 its sign-off run `signoff run signoff/emb_slice_eco1.toml -j 8 --record`
 renewed runs/signoff.csv, which holds the figures of both configurations.
 E3 ran `make signoff` in a clean checkout from an empty build folder
 (release part C8, identical to C7), and then `signoff run
-signoff/emb_slice_eco1.toml --release -j 6` on its build. The configuration
+signoff/emb_slice_eco1.toml --release -j 6` on its build. E4 ran `make
+signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release` once in a clean
+checkout of eaa4ae5 from an empty build folder (release part C9, identical
+to C7): 18,777 s from the first stage to the last own check, both
+`--release` sign-off runs included (1.0's 2,600 s, the ECO's 1,907 s, side
+by side). The configuration
 signoff/emb_slice_eco1.toml includes the same
 limits file, names the patched sources in eco/design.json, takes the patched
 RTL's synthesis as files.synth, and freezes ports, pins, pin order, outline,
 clock tree and placement against 1.0's final database.
 
-| Target | Limit | Result on E2 and E3 | 1.0 (C7, C8) |
+| Target | Limit | Result on E2, E3 and E4 | 1.0 (C7, C8, C9) |
 |---|---|---|---|
 | Cells added, removed, resized, moved | 32, 13, 0, 0 at most (ECO goals) | 32, 13, 0, 0 | |
 | Nets rerouted | 78 at most (ECO goal: 65 nets whose pins changed, 13 removed) | 78 | |
 | Frozen ports, pins, pin order, outline, clock tree, placement | no change beyond the removed cells | 7 of 7 items | |
-| Sign-off | SIGNOFF PASS | E2: `SIGNOFF PASS emb_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record`; E3 with `--release`: `SIGNOFF PASS emb_slice_eco1: 31 passed; not applicable: antenna, rebuilt, levels` | 30 passed (C8 with `--release`: `SIGNOFF PASS emb_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels`) |
+| Sign-off | SIGNOFF PASS | E2: `SIGNOFF PASS emb_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record`; E3 and E4 with `--release`: `SIGNOFF PASS emb_slice_eco1: 31 passed; not applicable: antenna, rebuilt, levels` | 30 passed (C8 and C9 with `--release`: `SIGNOFF PASS emb_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels`) |
 | Setup at 850 MHz, SS, with OCV | slack >= 0 (aim +15 ps) | +31.6 ps in func, +819.7 ps in shift | +31.6 ps, +819.7 ps |
 | Hold at SS, TT and FF | slack >= 0 (aim +5 ps) | +25.2, +16.4, +8.4 ps at SS, TT, FF, the same in both modes | +25.2, +16.4, +8.4 ps |
 | Core clock insertion delay | <= 350 ps (aim 330 ps) | 309.2, 228.0, 185.6 ps at SS, TT, FF (own script) | 309.2, 228.0, 185.6 ps |
@@ -225,17 +225,10 @@ capacitances and arcs, where the new cells hang.
 
 Open for 1.1:
 
-- `make signoff` built 1.0 and the ECO from an empty build folder in two
-  invocations: the first (3 h 54 min, commit ba9d5d0) built the release to
-  its views and stopped on two faults of the make rules that E2's build had
-  hidden (the ECO folder was never made, and make -j 2 ran the gate-level
-  bench four times side by side); the second, after the fix in 34cd92b, redid
-  none of the release's stages and ran the ECO's stages and every own check
-  on both layouts (47 min). Its two sign-off runs stopped at once, because
-  the tool refuses `--release` and `--record` in one run, so both `--release`
-  runs were made by hand on that build (40 and 34 min, side by side). One
-  uninterrupted `make signoff SIGNOFF_FLAGS=--release` from an empty folder
-  has not been run; by E3's times it takes about 5 h.
+- On this machine the whole `make signoff` from an empty build folder took
+  5 h 13 min in run E4: 3 h 49 min for the release's chain and views
+  (detailed route 76 min, post-route ECO round 95 min), then 1 h 24 min for
+  the two branches side by side. That leaves under 3 h of an 8 h session.
 - The router in the copy reports 12 faults between unchanged nets that it
   reads differently from the release's router (runs/eco1.rst, Routing); the
   stage stops only on faults on changed nets, and sign-off's routing and DRC
@@ -272,7 +265,7 @@ installed `signoff` command; only its SIGNOFF PASS counts as signed off.
 | Command | What it does |
 |---|---|
 | `make test` | the landing test: model tests, sign-off lock, design, bench, coverage and mutants, lock, design and bench of the ECO configuration, the flow through scan stitching and legalized placement, the early sign-off run and the floorplan and scan check |
-| `make signoff` | release 1.0 (every stage to GDS, the hand-off views, the whole sign-off run and the project's own checks) and ECO 1 (its stages, views, sign-off run and own checks), the two side by side once 1.0's final database exists; `SIGNOFF_FLAGS=--release` or `--record` goes to both sign-off runs; about 5 h, outside CI |
+| `make signoff` | release 1.0 (every stage to GDS, the hand-off views, the whole sign-off run and the project's own checks) and ECO 1 (its stages, views, sign-off run and own checks), the two side by side once 1.0's final database exists; `SIGNOFF_FLAGS=--release` or `--record` goes to both sign-off runs; 5 h 13 min in run E4, outside CI |
 | `make gds`, `make views` | the routed layout and its GDS; abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in build/views |
 | `make place` | the flow through legalized placement with reports in build/flow/reports |
 | `make model` | the Murphi models, outside CI (about two minutes) |
