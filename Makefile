@@ -4,7 +4,7 @@ CONFIG := signoff/emb_slice.toml
 SIGNOFF := signoff run $(CONFIG)
 export TMPDIR := /tmp
 
-.PHONY: all test model vectors pytest function function-eco early check-floorplan signoff signoff-release clean
+.PHONY: all test model vectors pytest function function-eco early check-floorplan signoff signoff-1.1 signoff-release clean
 
 all: place
 
@@ -15,6 +15,7 @@ include scripts/checks.mk
 include scripts/views_check.mk
 include formal/formal.mk
 include eco/eco.mk
+include flow/release2.mk
 
 # reference model and protocol models
 pytest:
@@ -34,8 +35,8 @@ function:
 early: build/flow/3_place.odb
 	$(SIGNOFF) -j $(THREADS) --early build/flow/3_place.odb --out build/signoff/early
 
-check-floorplan: build/flow/3_place.odb
-	openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
+check-floorplan: $(FLOW_BUILD)/3_place.odb
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
 # release 1.0 (every stage to GDS, the hand-off views, the whole sign-off run and the project's own
 # checks) and ECO 1 on its final database (its stages, views, sign-off run and own checks), in two
@@ -46,7 +47,7 @@ check-floorplan: build/flow/3_place.odb
 # refuses both in one run, since a release run compares its figures with the record.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-signoff:
+signoff-1.1:
 	@start=$$(date +%s); status=0; \
 	  $(MAKE) --no-print-directory -k -j 2 signoff-release eco1-signoff || status=1; \
 	  echo "signoff: whole target $$(( $$(date +%s) - start )) s"; exit $$status
@@ -62,8 +63,8 @@ signoff-release: gds views $(POWER_LOAD_VCD) $(POWER_LOAD_WINDOW) $(POWER_IDLE_V
 function-eco: eco-sources
 	signoff run $(ECO_CONFIG) -j 3 --only lock,design,bench --out build/signoff/function_eco
 
-# the landing test
-test: pytest function function-eco early check-floorplan
+# the landing test: release 2.0's function, and its flow to placement with the floorplan rules
+test: pytest function function-2 early-2
 
 clean:
 	rm -rf build/flow build/signoff build/eco

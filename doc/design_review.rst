@@ -338,3 +338,133 @@ those of the patched bench in eco/.
        edited database.
      - The route stage's comparison of every net with its source, and
        sign-off's frozen check (``nets_rerouted``), routing and DRC checks
+
+Release 2.0
+-----------
+
+Release 2.0 is a second base layout of release 1.1's function that recovers
+the hold repair of release 1.0 at its causes and carries spare cells. Its plan
+was reviewed by a reviewer who had no part in it, with the requirements and
+the project, against the budgets and at mode changes. V1 to V5 are that
+review's findings, each checked against the files that it cites, and the plan
+was changed as stated. W1 to W6 are the hazards of the change itself, found
+while it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The SRAM clock advance was bounded only by input setup at SS. An
+       advance of 120 ps at FF grows to about 200 ps at SS, where the
+       typical-only SRAM model still gives 196 ps of clock-to-output with the
+       early derate, so hold at a read register is 196 + 5 - 200 - 8 - 9 - 15
+       = -31 ps on each of the 1,280 read-data bits of H0 to H3 and M0.
+     - Serious
+     - Each SRAM's branch is taken from the ungated net that leaves the most
+       of three margins: input hold at FF, output hold at SS and input setup
+       at SS, each over its repair margin (the SRAM window of the tree
+       stage).
+     - The window's lines in the tree stage's log (release 2.0 trials), and
+       sign-off's hold at SS and FF on the 2.0 layout
+   * - V2
+     - T0 and T1 are clocked ungated and written from W, which sits behind
+       its own gate. Kept at W's latency, the write port's hold at FF is
+       0.95 x 35 - 50 - 8 = -25 ps on 144 pins, about 430 buffers.
+     - Serious
+     - T0 and T1 get the same window as the other SRAMs against the
+       registers that write them (W and L0), and the set-state loop gains the
+       advance.
+     - The tag write port's input hold and the loop's setup before and after
+       the window (release 2.0 trials)
+   * - V3
+     - The 1,090 shift-stage cells sit on the bridge crossings and the AHB
+       outputs, where the short fabric tree meets the core tree under one
+       test clock, which chain order does not touch. The baseline left out
+       276 cells after global route and counted the SRAM inputs with their
+       outputs.
+     - Serious
+     - The split was measured on the 1.0 layout before any change (10,630
+       cells), and the fabric tree gets a delay at its port that brings its
+       mean arrival near the core tree's at SS.
+     - The split of the 1.0 layout (run record hold_split_c7), and the
+       hold-cell figure of the recovery check on the 2.0 layout
+   * - V4
+     - At 7% less load the ratio allows 1.434 mW of idle power against
+       1.0's 1.418 mW. Spare flip-flops on an ungated clock add about 27 uW
+       in idle, which gives 15.08%.
+     - Serious
+     - Spare flip-flops are clocked below spare clock gates that are closed
+       in functional mode and opened by ``scan_en``, and idle power gets a
+       limit of 1.0's figure.
+     - The power ratio and the recovery check on the 2.0 layout
+   * - V5
+     - One hold stage at SS and FF together takes the port budgets from a
+       register chosen for both corners, 16 ps after the FF mean: on C4 the
+       stream inputs read +2.8 ps in the flow against -13.2 ps at sign-off.
+     - Serious
+     - The tree stage no longer repairs hold. The shift and functional hold
+       stages each time the FF corner alone, with one hold margin for every
+       repair session.
+     - Port hold at FF in both modes at sign-off on the 2.0 layout
+   * - W1
+     - The SI hold check of a scan flip-flop stays in the functional mode
+       with ``scan_en`` at 0. Chains stitched by location crossed from one
+       gated branch to another at most steps, and 5,708 of release 1.0's
+       hold cells served SI pins.
+     - Serious
+     - In release 2.0 a chain walks the registers of one clock gate after
+       another, so a step changes branch only where a group ends (127 groups
+       in 16 chains).
+     - The hold-cell figure and split of the 2.0 layout, and the scan shift
+       check through every chain
+   * - W2
+     - A spare clock gate with its functional enable on a tie-low is held
+       closed by the timer in shift too, so the spare flip-flops are
+       unclocked and the SI pins behind them unconstrained (``--early``:
+       constrained, 3 endpoints).
+     - Serious
+     - The gates' enable comes from a scan flip-flop on the ungated clock
+       whose data input is tied high, so its inverted output holds every gate
+       closed from the first edge on, and the timer times the gates.
+     - The constrained check of ``signoff run --early`` on the placed 2.0
+       database, and the spare check
+   * - W3
+     - A spare clock gate over a west-to-east band of 27 flip-flops gets a
+       subtree 73 um wide and the full core high, and its flip-flops arrived
+       at up to 375 ps at SS, over the 330 ps margin of the insertion delay.
+     - Serious
+     - Each gate serves a tile of up to 10 flip-flops (nine gates).
+     - The insertion-delay check on the 2.0 layout
+   * - W4
+     - Spare cells add flip-flops and gates that the 2.0 synthesis does not
+       have, and the spare flip-flops sit on the chains.
+     - Moderate
+     - Spare outputs are open, their flip-flops never clock in functional
+       mode, and sign-off's equivalence check proves the 2.0 netlist against
+       2.0's synthesis with scan held off.
+     - Sign-off's equivalence check on the 2.0 layout
+   * - W5
+     - Release 2.0 changes scripts that release 1.0 shares: the settings
+       overlay, the stitch stage's chain order, the tree stage's hooks and
+       the post-route round's routing. Every stage of 1.0 hashes its
+       scripts, so its stages run again, and a fault in a shared change would
+       alter 1.0.
+     - Serious
+     - Each change is selected by a setting that only the 2.0 settings hold;
+       with no variant each script takes 1.0's path.
+     - A clean build of ``make signoff-1.1`` compared byte for byte with C7
+       and E4
+   * - W6
+     - Input ports that the budgets hold to a minimum delay of 0 at the mean
+       arrival are captured by registers clocked after the mean (the fill
+       and stream inputs: 838 of 1.0's hold cells).
+     - Moderate
+     - Not among the plan's causes. The tree's group moves were tried on it
+       (release 2.0 trials).
+     - The split of the 2.0 layout

@@ -714,6 +714,14 @@ placement into 16 balanced chains of about 500 flip-flops each. A chain that
 passes from the fabric tree to the core tree has a lockup latch at that point,
 and no chain ends on a synchronizer's first stage.
 
+The SI hold check of a scan flip-flop stays in ``func`` with ``scan_en`` at 0,
+so a chain step between two gated branches of the tree needs hold repair in
+both modes. Release 1.0 stitches each chain along a strip of the core, and
+5,708 of its hold cells served SI pins. Release 2.0 walks the flip-flops of
+one clock gate after another (the fabric's first), each group along the rows
+and the groups by their centres, and cuts the sequence into 16 equal chains,
+so that a step changes branch only where a group ends.
+
 Because one clock drives both trees in this mode, the bridge's crossings and
 the AHB outputs get hold checks that the functional mode does not have. The
 flow repairs hold for this mode in a stage of its own after the clock tree,
@@ -932,9 +940,222 @@ of the gated registers around it. Clock nets are kept
 from every timing repair. The tree's insertion delay must stay within 350 ps
 to match the DMA engine and the neighbouring slices.
 
+Release 2.0 keeps the builder and the corrections above, and adds three
+steps on the placement parasitics before any repair, each selected by a
+setting of its own.
+
+- SRAM window. Each SRAM's first branch buffer is moved to the net of the
+  ungated tree, within 60 um, that leaves the most of three margins: input
+  hold at FF, output hold at SS and input setup at SS, each over its repair
+  margin. An advance of a picosecond at FF grows to about 1.6 ps at SS, where
+  the typical-only SRAM model keeps its clock-to-output, so the window is
+  bounded on both sides. T0 and T1 get their window against W and L0 in the
+  same way. Two passes are made.
+- Fabric delay. In ``shift`` one test clock drives both trees, and the
+  fabric tree's mean arrival at SS was about 180 ps ahead of the core tree's.
+  Stages of HB4xp67 are put at the ``hclk`` port until the fabric mean is
+  within half a stage of the core mean (two stages). The port budgets count
+  from each clock's mean arrival, so the functional port timing does not
+  move.
+- Hold. The tree stage repairs setup only. Hold is repaired in the shift and
+  functional hold stages with the FF corner alone, with one margin of 8 ps
+  (sign-off's 5 ps and 3 ps for the estimate before routing).
+
 The plan's tree, with the gates at the first level below the root, is not
 built. The runs record the trials of an own trunk and of rebalancing, and the
 latency that each gave.
+
+Spare cells
+-----------
+
+The layout of release 2.0 carries spare cells, so that a later change to the
+logic can be made in the metal layers alone. They are added in the stitch
+stage, after global placement and before the scan chains are stitched, and
+they take about 1% of the placed cells. Release 1.0 has none.
+
+Mix
+~~~
+
+The spares stand in clusters, and every cluster holds the same cells. The
+gates are of the LVT flavour, and none is on the synthesis dont-use list. The
+flip-flop and the clock gate are the design's own scan flip-flop and clock
+gate, which that list keeps from synthesis alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 56
+
+   * - Cell
+     - Count
+     - Use
+   * - NAND2x1, NOR2x1
+     - 1 each
+     - Two-input gates
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - Complex gates
+   * - INVx2, BUFx2
+     - 1 each
+     - Inversion, buffering and small delays
+   * - SDFHx1
+     - 1
+     - Spare register, on a scan chain
+   * - TIELOx1
+     - 1
+     - Tie of every input in the cluster
+
+Three spare clock gates (ICGx1) clock the spare flip-flops, each with a
+TIEHIx1 beside it, and one more SDFHx1 with a TIEHIx1 on its data input
+drives their enables. On the placed layout of release 2.0 the stage made 83
+clusters and 672 spare cells (498 gates, 87 tie cells, 84 flip-flops and 3
+clock gates), 1.3% of the 51,030 placed cells.
+
+Places
+~~~~~~
+
+The core is divided into windows of about 25 um, nine columns of 24.4 um and
+seven rows of 23.6 um on the frozen core. A window in which at least a
+quarter of the area is standard-cell rows holds one cluster. Over the control
+logic the windows are split in four (12.2 x 11.8 um), and each quarter in which
+the AHB slave, the bridge, the control registers, the lookup and the miss
+control hold at least 40% of the globally placed cells gets a cluster of its
+own. A window that holds such quarters gets no cluster of its own. This gave
+56 clusters at the half pitch in the north band and 27 at the full pitch,
+mostly in the two lane channels.
+
+Each cluster is put in one row at the free spot nearest the centre of its
+window, off the macros and their halos, and detailed placement legalizes it.
+On the test run no spare cell moved by more than 1.1 um. The spare check asks
+for a cluster within half a window of every window in which the control units
+hold most of the cells. The 40% share at creation leaves room for the
+placement to shift the units' cells between quarters.
+
+Ties and protection
+~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate and the data input of the spare flip-flop are tied
+low through the cluster's tie cell, and every output is left open. The spare
+gates and all spare tie cells are marked dont_touch, so that repair neither
+removes nor resizes them. The spare flip-flops, the enable register and the
+clock gates are not, because the clock-tree builder cannot reconnect a clock
+pin of a dont_touch instance (ODB-0370). The supply pins are connected before
+the marking, because ``global_connect`` skips an instance under dont_touch.
+
+Flip-flops and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare clock gate takes its clock from the ``clk`` net, as the design's
+own gates do before the tree is built, and its test enable from ``scan_en``.
+Its functional enable comes from ``spare_enable``, a scan flip-flop on the
+ungated core clock whose data input is tied high. From the first clock edge
+on, its QN holds every spare gate closed in functional mode, and nothing below
+the gates toggles. Only the gates' clock pins and that one register's clock
+pin do, so each gate serves a tile of up to 10 flip-flops (nine gates over
+three columns of clusters). Gates over bands of 27 flip-flops the full height
+of the core put their flip-flops up to 375 ps late at SS, beyond the margin
+of the insertion delay. In scan shift the test enable opens the gates, and
+the spare flip-flops shift with their chains.
+
+The enable is not tied low at the gate. The timer takes a tie-low on the
+enable for a constant, even with the test enable high, and stops the clock at
+the gate in both modes. With tie-lows the spare flip-flops were untimed, and
+the early sign-off run found the three chain inputs that follow a spare
+flip-flop unconstrained in both modes. The register's output is no constant to
+the timer, so the spare flip-flops and their chain steps are timed like any
+other gated register.
+
+The stitch stage collects the spare flip-flops with every other scan
+flip-flop, so the 16 chains stay balanced within one flip-flop (520 and 521
+on the test run). They are on the core tree and are never a synchronizer
+stage, so the lockup and chain-end rules of scan shift hold as before. Where
+the chain order makes a long step into or out of a spare flip-flop, the
+placement repair may buffer that chain net as it does for other long steps.
+
+Names
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Name
+     - Object
+   * - ``spare_N_nand2_1``, ``spare_N_nor2_1``, and so on
+     - Spare gates of cluster N
+   * - ``spare_N_flop``
+     - Spare flip-flop of cluster N
+   * - ``spare_N_tie_low``, net ``spare_N_low``
+     - Tie cell of cluster N and its net
+   * - ``spare_gate_G``, net ``spare_gate_G_clock``
+     - Spare clock gate G and its gated clock
+   * - ``spare_enable``, net ``spare_enable_low``
+     - Enable register of the spare gates and its output
+   * - ``spare_enable_tie_high``, net ``spare_enable_high``
+     - Tie-high on the data input of the enable register
+   * - ``spare_gate_G_tie_high``
+     - Tie-high beside gate G, output open
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A change takes the spares of the cluster nearest to the logic that it alters.
+The dont_touch mark is cleared on each spare cell that it uses, because the
+database refuses to connect or disconnect a pin of a dont_touch instance, and
+set again afterwards. Each used input is taken off the tie-low net and
+connected to its new net, and the output is connected to its loads. A spare
+flip-flop keeps its chain output and gets its data input from the new logic.
+
+A spare flip-flop clocks only when its gate is open. The change opens the gate
+by moving its enable from ``spare_enable_low`` (or from a repair buffer on
+that net) to the output of ``spare_gate_G_tie_high``, or to an enable from the
+new logic. An open gate clocks every spare flip-flop and tree buffer below it
+in idle, so the change must count that power against the idle budget. The
+changed nets are then routed by the incremental route of the ECO flow.
+
+Check
+~~~~~
+
+``scripts/check_spares.tcl`` checks a placed or final database of release 2.0.
+It prints one line for each check and exits non-zero when any check fails or
+cannot run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Fails when
+   * - ``count``
+     - The spares are outside 0.8% to 1.5% of the placed cells
+   * - ``masters``
+     - A spare is not a cell of the mix, or a gate is on the dont-use list or
+       not LVT
+   * - ``coverage``
+     - A window of standard-cell rows has no cluster within half a window
+   * - ``north_coverage``
+     - A quarter window in which the control units hold most cells has no
+       cluster within half a quarter window
+   * - ``ties``
+     - A spare input is not on a spare tie cell, or a spare tie drives
+       anything but spares
+   * - ``outputs``
+     - A spare output has a load, other than a flip-flop's chain output
+   * - ``clock_gates``
+     - A spare gate's enable does not come from ``spare_enable``, its test
+       enable does not come from ``scan_en`` or its clock does not come from
+       ``clk``
+   * - ``enable_register``
+     - The enable register is missing, its data input is not on a tie-high,
+       or its clock does not come from ``clk`` without a gate
+   * - ``flops``
+     - A spare flip-flop is on no chain or is clocked by anything but a spare
+       gate, or a chain is broken, unbalanced or ends on a synchronizer stage
+   * - ``dont_touch``
+     - A spare gate or tie lacks dont_touch, or a spare flip-flop or clock gate
+       has it
+   * - ``names``
+     - A cell is wired as a spare (every input tied, no load) but is not named
+       ``spare_*``
 
 Budgets and margins
 -------------------

@@ -434,12 +434,21 @@ for {set pass 0} {$pass < $cts(skew_passes)} {incr pass} {
 puts [format "cts: %d loads moved ahead for setup, registers from %.1f to %.1f ps" $skewed \
   [tcl::mathfunc::min {*}[dict values $latency]] [tcl::mathfunc::max {*}[dict values $latency]]]
 
+# release 1.0 leaves the rest of this stage's tree work to the builder; variant settings add the
+# sram clock window and the fabric tree's delay
+if {[info exists cts(sram_window)] || [info exists cts(group_window)] || [info exists cts(fabric_cell)]} {
+  source flow/cts_windows.tcl
+}
+
 estimate_parasitics -placement
 report_stage cts_before_repair
 
 protect_clock_nets
 repair_timing -setup -setup_margin $cts(setup_margin) -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-repair_timing -hold -hold_margin $cts(hold_margin)
+# with cts(tree_hold) 0 hold is left to the stages that repair it at the fast corner alone
+if {![info exists cts(tree_hold)] || $cts(tree_hold)} {
+  repair_timing -hold -hold_margin $cts(hold_margin)
+}
 detailed_placement
 check_placement -verbose
 global_connect

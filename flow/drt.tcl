@@ -1,5 +1,5 @@
 source flow/load_corners.tcl
-source flow/settings/drt.tcl
+load_settings drt
 set_thread_count $drt(threads)
 read_db $build/5_1_grt.odb
 set ::clock_tree_built 1

@@ -3,7 +3,7 @@
 # faults and the GDS stream draws without their end caps, so no stage extracts a database that it
 # goes on to route or write
 source flow/config.tcl
-source flow/settings/route.tcl
+load_settings route
 set_thread_count $threads
 read_db $::env(EXTRACT_DB)
 define_process_corner -ext_model_index 0 X

@@ -3,7 +3,7 @@ read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
 read_timing
 
-source flow/settings/final.tcl
+load_settings final
 
 # fillers only, one pair for each threshold implant: a decap's M1 obstruction can break spacing
 # to routed pin access

@@ -1,6 +1,6 @@
 source flow/config.tcl
 foreach stage {cts route} {
-  source flow/settings/$stage.tcl
+  load_settings $stage
 }
 set build $::env(FLOW_BUILD)
 set reports $build/reports

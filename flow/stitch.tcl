@@ -1,5 +1,6 @@
 source flow/load.tcl
 read_db $build/3_1_global.odb
+if {[info exists spare(pitch)]} { source flow/spares.tcl }
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -7,6 +8,105 @@ set block [ord::get_db_block]
 proc location {inst} {
   lassign [$inst getLocation] x y
   return [list $x $y]
+}
+
+proc strip_chains {flops} {
+  global scan
+  set total [llength $flops]
+  set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+  set chains {}
+  set start 0
+  for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+    set length [expr {$total / $scan(chains) + ($chain < $total % $scan(chains) ? 1 : 0)}]
+    set strip [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+    set middle [lindex [lsort -integer -index 2 $strip] [expr {$length / 2}] 2]
+    set order {}
+    foreach domain {hclk clk} {
+      set lower {}
+      set upper {}
+      foreach flop $strip {
+        if {[lindex $flop 3] ne $domain} continue
+        if {[lindex $flop 2] < $middle} {
+          lappend lower $flop
+        } else {
+          lappend upper $flop
+        }
+      }
+      lappend order {*}[lsort -integer -index 1 $lower] {*}[lsort -integer -decreasing -index 1 $upper]
+    }
+    lappend chains [chain_end $order]
+  }
+  return $chains
+}
+
+# a chain must not end on a synchronizer's first stage
+proc chain_end {order} {
+  global scan
+  while {[string match $scan(no_chain_end) [[lindex $order end 0] getName]]} {
+    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+  }
+  return $order
+}
+
+# driver of a flop's clock net before the tree: its clock gate, or the clock port
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# items of {name x y ...} walked in bands of the given height, east and west in turn
+proc serpentine {items band} {
+  set keyed {}
+  foreach item $items {
+    set row [expr {int([lindex $item 2] / $band)}]
+    set x [lindex $item 1]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $item]
+  }
+  return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
+}
+
+# fabric groups first, then core groups, each walked by placement, and the sequence cut into
+# chains of equal length
+proc group_chains {flops} {
+  global scan
+  set um [[ord::get_db_block] getDbUnitsPerMicron]
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [list [lindex $flop 3] [clock_group [lindex $flop 0]]] $flop
+  }
+  set sequence {}
+  foreach domain {hclk clk} {
+    set centres {}
+    dict for {key members} $groups {
+      if {[lindex $key 0] ne $domain} continue
+      set sum_x 0
+      set sum_y 0
+      foreach flop $members {
+        incr sum_x [lindex $flop 1]
+        incr sum_y [lindex $flop 2]
+      }
+      lappend centres [list $key [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    }
+    foreach centre [serpentine $centres [expr {round($scan(group_band) * $um)}]] {
+      lappend sequence {*}[serpentine [dict get $groups [lindex $centre 0]] [expr {round($scan(flop_band) * $um)}]]
+    }
+  }
+  puts "stitch: [dict size $groups] clock groups"
+  set total [llength $sequence]
+  set chains {}
+  set start 0
+  for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+    set length [expr {$total / $scan(chains) + ($chain < $total % $scan(chains) ? 1 : 0)}]
+    lappend chains [chain_end [lrange $sequence $start [expr {$start + $length - 1}]]]
+    incr start $length
+  }
+  return $chains
 }
 
 # scan flops by domain
@@ -22,33 +122,13 @@ if {$total < $scan(chains)} {
   error "stitch: $total scan flops for $scan(chains) chains"
 }
 
-# equal strips from south to north, each walked east on its lower half and back west on its upper half
-set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
-set chains {}
-set start 0
-for {set chain 0} {$chain < $scan(chains)} {incr chain} {
-  set length [expr {$total / $scan(chains) + ($chain < $total % $scan(chains) ? 1 : 0)}]
-  set strip [lrange $flops $start [expr {$start + $length - 1}]]
-  incr start $length
-  set middle [lindex [lsort -integer -index 2 $strip] [expr {$length / 2}] 2]
-  set order {}
-  foreach domain {hclk clk} {
-    set lower {}
-    set upper {}
-    foreach flop $strip {
-      if {[lindex $flop 3] ne $domain} continue
-      if {[lindex $flop 2] < $middle} {
-        lappend lower $flop
-      } else {
-        lappend upper $flop
-      }
-    }
-    lappend order {*}[lsort -integer -index 1 $lower] {*}[lsort -integer -decreasing -index 1 $upper]
-  }
-  while {[string match $scan(no_chain_end) [[lindex $order end 0] getName]]} {
-    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-  }
-  lappend chains $order
+# scan(order) group: flops that share a clock gate follow each other, so that a shift step crosses
+# from one gated branch of the tree to another only where a group ends; otherwise equal strips from
+# south to north, each walked east on its lower half and back west on its upper half
+if {[info exists scan(order)] && $scan(order) eq "group"} {
+  set chains [group_chains $flops]
+} else {
+  set chains [strip_chains $flops]
 }
 
 # output of a chain element, with a net of its own if it has none

@@ -41,3 +41,39 @@ check-final: $(FLOW_BUILD)/6_final.odb
 	CHECK_DB=$(FLOW_BUILD)/6_final.odb CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
 own-checks: scan-shift reset-x slvt-share insertion_delay power-ratio check-final views-check
+
+# recovery figures of release 2.0 against release 1.0: hold cells, standard-cell area without spares,
+# and load and idle power; the limits are release 2.0's targets unless RECOVERY_* say otherwise
+RECOVERY_DB ?= $(FLOW_BUILD)/6_final.odb
+RECOVERY_POWER ?= $(FLOW_BUILD)/reports/power_ratio.txt
+
+.PHONY: recovery hold-split check-spares
+
+recovery: $(FLOW_BUILD)/reports/recovery.txt
+$(FLOW_BUILD)/recovery.hash: $(RECOVERY_DB) $(RECOVERY_POWER) scripts/recovery.tcl flow_force
+	$(call flow_stamp,$(RECOVERY_HOLD_MAX) $(RECOVERY_AREA_MAX) $(RECOVERY_LOAD_MAX) $(RECOVERY_IDLE_MAX) $(RECOVERY_RATIO_MAX))
+$(FLOW_BUILD)/reports/recovery.txt: $(FLOW_BUILD)/recovery.hash
+	@RECOVERY_DB=$(RECOVERY_DB) RECOVERY_POWER=$(RECOVERY_POWER) RECOVERY_REPORT=$@ $(OPENROAD) scripts/recovery.tcl > $(FLOW_BUILD)/recovery.log 2>&1; \
+	  status=$$?; cat $(FLOW_BUILD)/recovery.log; \
+	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
+
+# hold cells by stage, endpoint and skew; four timing sessions of one corner and mode each
+HOLD_DB ?= $(FLOW_BUILD)/6_final.odb
+HOLD_SPEF ?= $(FLOW_BUILD)/6_final.spef
+HOLD_STAGE_DBS = $(addprefix $(FLOW_BUILD)/,4_cts.odb 4_2_shift.odb 4_3_fast.odb 5_1_grt.odb 5_3_eco.odb)
+hold-split: $(FLOW_BUILD)/hold_cells/hold_cells.txt
+$(FLOW_BUILD)/hold_cells/hold_cells.txt: $(HOLD_DB) $(HOLD_SPEF) $(HOLD_STAGE_DBS) scripts/hold_cells.tcl flow/load_corners.tcl $(FLOW_COMMON) $(FLOW_SDC)
+	@HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_BUILD=$(FLOW_BUILD)/hold_cells FLOW_BUILD=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
+	  $(OPENROAD) -threads 4 scripts/hold_cells.tcl > $(FLOW_BUILD)/hold_cells.log 2>&1 || { tail -20 $(FLOW_BUILD)/hold_cells.log; exit 1; }
+	@sed -n '/^by endpoint class, every stage$$/,/^$$/p' $@
+
+# spare cells of release 2.0; a failing check leaves no report behind
+SPARE_DB ?= $(FLOW_BUILD)/6_final.odb
+check-spares: $(FLOW_BUILD)/reports/check_spares.txt
+$(FLOW_BUILD)/check_spares.hash: $(SPARE_DB) scripts/check_spares.tcl flow/config.tcl $(FLOW_SETTINGS)/synth.tcl $(FLOW_SETTINGS)/scan.tcl $(call flow_variant,scan) flow_force
+	$(call flow_stamp)
+$(FLOW_BUILD)/reports/check_spares.txt: $(FLOW_BUILD)/check_spares.hash
+	@mkdir -p $(FLOW_BUILD)/reports
+	@FLOW_BUILD=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) SPARE_DB=$(SPARE_DB) $(OPENROAD) scripts/check_spares.tcl > $(FLOW_BUILD)/check_spares.log 2>&1; \
+	  status=$$?; grep "^pass\|^FAIL\|^check_spares" $(FLOW_BUILD)/check_spares.log > $@.new; cat $@.new; \
+	  if [ $$status -ne 0 ]; then rm -f $@.new; exit 1; fi; mv $@.new $@

@@ -1,7 +1,7 @@
 # core clock insertion delay on the routed layout at one kit corner (SS, TT or FF)
 source flow/config.tcl
 foreach stage {cts route} {
-  source flow/settings/$stage.tcl
+  load_settings $stage
 }
 set build $::env(FLOW_BUILD)
 set corner $::env(CORNER)

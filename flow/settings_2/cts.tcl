@@ -1,0 +1,23 @@
+# one hold margin for every repair session: sign-off's 5 ps and 3 ps for the estimate before routing
+set cts(hold_margin) 8
+
+# sram clock window: each sram's branch is taken from the ungated net within reach that leaves the
+# most of its input hold at FF, output hold at SS and input setup at SS over the repair margins
+set cts(sram_window) 1
+set cts(sram_passes) 2
+set cts(sram_reach) 60.0
+set cts(sram_gain) 1.0
+set cts(sram_in_hold) $cts(hold_margin)
+set cts(sram_out_hold) $cts(hold_margin)
+set cts(sram_in_setup) $cts(setup_margin)
+
+# fabric tree delay, in HB4xp67 stages of about 55 ps at SS
+set cts(fabric_cell) HB4xp67_ASAP7_75t_L
+set cts(fabric_stage_ps) 55.0
+set cts(fabric_stages) 6
+set cts(fabric_offset) 0.0
+
+# hold is repaired at the fast corner alone, in the shift and fast stages
+set cts(tree_hold) 0
+
+set cts(latency_limit) 330.0

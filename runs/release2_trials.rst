@@ -1,0 +1,149 @@
+Release 2.0 trials
+==================
+
+Trials D1 to D6 took the 2.0 placement (patched RTL, variant 2 of the flow)
+through the tree stage and the two hold stages in folders of their own, by
+the stage scripts with ``FLOW_VARIANT=2`` (or a copy of the variant's
+settings), to judge each cause of hold repair before the whole chain ran.
+D1 to D3 started from the placement without spares, D4 to D6 from the
+placement with spares. Figures are on placement parasitics, before any
+routing, and the SRAM figures rest on the typical-only SRAM model, so they
+are estimates.
+
+Chain order and the first windows
+---------------------------------
+
+D1 stitched the chains by clock group and added the SRAM window and the
+fabric delay, with the tree stage's own hold repair off and 1.0's margin of
+14 ps in the two hold stages. Before any repair the tree gave far fewer hold
+misses than release 1.0's at the same point (run C9):
+
+.. code-block:: text
+
+   C9  hold slow: worst -81.8, tns -12713.1, 867 endpoints
+       hold fast: worst -55.6, tns -27861.3, 2358 endpoints
+   D1  hold slow: worst -51.1, tns -11710.1, 426 endpoints
+       hold fast: worst -37.0, tns -10852.1, 838 endpoints
+
+The shift stage then inserted 3,398 cells for 2,260 endpoints and the
+functional stage 52, against 10,349 in C9's three stages. Of the 863 paths
+that still failed at FF with no margin, SI endpoints were nearly gone (15 at
+``stream/beat0_data_q``). Most of the rest were the fill and stream inputs
+(about 470 paths into ``fills/*`` and ``stream/skid*``) and the job registers
+of both lane groups, whose gate subtree had a 40 ps leaf stage at FF and
+captured from ``rows/op_grad_q`` and the fill registers (354 paths).
+
+Group window
+------------
+
+The group window moves a clock gate, or a leaf buffer of the ungated tree,
+to another net of the ungated tree by the slack of the paths between its
+registers and the rest of the design. It predicts each move from the
+arrivals of the two nets. D2 stopped with an error at its first pass: a list
+of pin names read as one pattern found no pins. D3 made 70 moves in its first
+pass, each predicted to help, and 45 of them left their group worse once
+timed again: with many moves in one pass onto trunk nets, the extra loads
+shifted whole subtrees. D4 moved only to nets with at most 400 registers below
+them and timed each move before the next, which took about 40 s a move (7
+moves in 5 minutes), so it was stopped. D6 took the arrival at the pin of the
+candidate net nearest the gate, kept the candidates in the lower tree, moved
+at most one gate onto a net in a pass and timed the pass again. Its first
+pass kept 35 of 47 moves and its second 26 of 41, at about 12 minutes a pass.
+
+SRAM window and fabric delay
+----------------------------
+
+D5 is D1 with spares and one hold margin of 8 ps, without the group window.
+Its SRAM window moved every SRAM's branch up the ungated tree in its first
+pass (input hold at FF before any repair, output hold and input setup at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Before (ps)
+     - After the first pass (ps)
+     - Advance at FF and SS (ps)
+   * - M0
+     - -9.9, 137.8, 800.3
+     - 33.6, 70.1, 732.6
+     - 52.2, 86.9
+   * - H0
+     - -30.9, 186.5, 640.0
+     - 42.9, 91.4, 550.0
+     - 72.5, 121.9
+   * - H1
+     - -11.4, 157.8, 657.7
+     - 44.2, 63.6, 573.7
+     - 65.7, 110.5
+   * - H2
+     - -23.7, 197.3, 674.8
+     - 37.2, 74.7, 570.9
+     - 84.2, 134.2
+   * - H3
+     - -11.4, 178.4, 608.3
+     - 25.3, 115.1, 550.0
+     - 58.1, 92.5
+   * - T0
+     - 14.7, 185.4, 721.5
+     - 58.3, 120.1, 656.2
+     - 71.9, 106.3
+   * - T1
+     - -17.7, 225.8, 767.9
+     - 68.9, 91.7, 633.9
+     - 90.8, 143.8
+
+The advance grew 1.5 to 1.7 times from FF to SS, as the plan expects. The
+set-state loop, from the tag RAMs to W, gained the advance at SS after the
+tree stage's setup repair (slack on C9's and D5's tree-stage databases,
+placement parasitics):
+
+.. code-block:: text
+
+   C9  tags/t0.memory setup 227.6 to tags/w_word_q[3][28]$_SDFF_PP0_/D
+       tags/t1.memory setup 186.8 to tags/w_word_q[1][18]$_SDFF_PP0_/D
+   D5  tags/t0.memory setup 314.7 to tags/w_word_q[3][1]$_SDFF_PP0_/D
+       tags/t1.memory setup 297.0 to tags/w_word_q[2][2]$_SDFF_PP0_/D
+
+The fabric delay added two HB4xp67 stages at ``hclk``:
+
+.. code-block:: text
+
+   cts: fabric delay 0 stages, core mean 311.8 ps, fabric mean 129.8 ps at SS
+   cts: fabric delay 1 stages, core mean 311.8 ps, fabric mean 228.1 ps at SS
+   cts: fabric delay 2 stages, core mean 311.8 ps, fabric mean 293.0 ps at SS
+
+The bridge crossings that failed in shift fell from 430 cells in C9 to 36
+paths before repair in D1.
+
+Hold cells
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Before repair at FF and SS
+     - Shift stage
+     - Functional stage
+     - Setup after the tree stage (ps)
+   * - C9 (release 1.0)
+     - 2,358 and 867 endpoints
+     - 1,090 (the tree stage 9,258)
+     - 1
+     - +9.1
+   * - D1
+     - 838 and 426
+     - 3,398 (2,260 endpoints, margin 14)
+     - 52
+     - +8.3
+   * - D5
+     - 519 and 276
+     - 1,630 (1,178 endpoints, margin 8)
+     - 54 (44 endpoints)
+     - +10.9
+
+D5's settings went into the whole chain (run D7). The group window is not
+among them: it took 12 minutes a pass, one move in four did not hold once
+timed, and without it the hold stages already stayed far below the 3,000
+cells of the target.
