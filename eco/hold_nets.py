@@ -6,8 +6,6 @@ into SPECIALNETS, its wiring turned into rectangles and vias of exactly the same
 the router takes it as fixed and routes only the changed nets. wires: encoder commands that put the router's wiring of the changed nets
 into the edited database, which keeps its module hierarchy (a database read from DEF has none).
 compare: the database written after that holds exactly that wiring, and every other net's.
-crossing: the nets whose metal covers cells that a repair placed, to be routed again with them.
-neighbours: the held nets beside the changed nets' new wiring, to be routed nets in the next try.
 """
 import argparse
 import re
@@ -179,11 +177,6 @@ def shapes(entry, widths, vias, rules):
     return rects, placed
 
 
-def with_pads(rects, placed, pads):
-    """A net's rectangles and the metal of its vias."""
-    return rects + [(layer, x + a, y + b, x + c, y + d) for via, x, y in placed for layer, a, b, c, d in pads.get(via, [])]
-
-
 def change_window(text, entries, changed, margin):
     """Box around every instance and port on a changed net, grown by the margin."""
     instances = set()
@@ -207,25 +200,11 @@ def change_window(text, entries, changed, margin):
     return (min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin)
 
 
-def pin_windows(path, margin):
-    """Boxes of the changed nets' pins, one a line (net x1 y1 x2 y2), grown by the margin."""
-    windows = []
-    for line in open(path):
-        fields = line.split()
-        if fields:
-            x1, y1, x2, y2 = (int(v) for v in fields[1:5])
-            windows.append((x1 - margin, y1 - margin, x2 + margin, y2 + margin))
-    if not windows:
-        raise SystemExit("hold: the window file lists no net")
-    return windows
-
-
 def hold(args):
     with open(args.input) as handle:
         text = handle.read()
     changed = set(open(args.nets).read().split())
     keep_special = set(open(args.special).read().split()) if args.special else set()
-    keep_routed = set(open(args.near_extra).read().split()) if args.near_extra else set()
     widths = lef_widths(args.lef)
     vias = via_layers(text, args.lef)
     rules = ndr_widths(text)
@@ -233,10 +212,7 @@ def hold(args):
     start, end = sections(text)
     header_end = text.index("\n", start + 1)
     entries = net_entries(text[header_end:end])
-    if args.windows:
-        windows = pin_windows(args.windows, args.margin)
-    else:
-        windows = [change_window(text, dict(entries), changed, args.margin)]
+    window = change_window(text, dict(entries), changed, args.margin)
     kept = []
     near = []
     special = []
@@ -251,12 +227,12 @@ def hold(args):
         # the router checks no corner spacing against special wiring, so every net with metal near
         # the change stays a routed net of its own, without guides, and the router checks all rules
         # against it; the comparison after the route proves that the router left it as it was
-        shapes_here = with_pads(rects, placed, pads)
+        shapes_here = rects + [(layer, x + a, y + b, x + c, y + d) for via, x, y in placed
+                               for layer, a, b, c, d in pads.get(via, [])]
         # a clock net keeps its special form: this copy reads its non-default spacing to the grid
         # as faults that the release's router did not count, and the router then moves it
-        if "NONDEFAULTRULE" not in entry and name not in keep_special and (name in keep_routed or any(
-                x1 < window[2] and x2 > window[0] and y1 < window[3] and y2 > window[1]
-                for _, x1, y1, x2, y2 in shapes_here for window in windows)):
+        if "NONDEFAULTRULE" not in entry and name not in keep_special and any(x1 < window[2] and x2 > window[0] and y1 < window[3] and y2 > window[1]
+                                                 for _, x1, y1, x2, y2 in shapes_here):
             kept.append(entry)
             near.append(name)
             continue
@@ -278,8 +254,7 @@ def hold(args):
     with open(args.near, "w") as handle:
         handle.write("\n".join(near) + "\n")
     print(f"hold: {len(special)} nets held as special wiring ({shape_count} shapes), {len(near)} nets near the "
-          f"change kept as routed nets, {len(kept) - len(near)} nets to route; "
-          f"{'window ' + str(windows[0]) if len(windows) == 1 else str(len(windows)) + ' windows'} in database units")
+          f"change kept as routed nets, {len(kept) - len(near)} nets to route; window {window} in database units")
 
 
 def wiring(entry):
@@ -305,78 +280,6 @@ def touched(args):
     with open(args.output, "a") as handle:
         handle.write("".join(f"{name}\n" for name in names))
     print(f"touched: the router altered {len(names)} nets beside the change{': ' + ' '.join(names) if names else ''}")
-
-
-def neighbours(args):
-    """Nets held as special wiring in the last try that have metal on the same layer within the
-    margin of the changed nets' new wiring; they are routed nets in the next try."""
-    with open(args.routed) as handle:
-        routed_text = handle.read()
-    with open(args.input) as handle:
-        text = handle.read()
-    changed = set(open(args.nets).read().split())
-    near = set(open(args.near).read().split())
-    special = set(open(args.special).read().split())
-    listed = set(open(args.output).read().split())
-    widths = lef_widths(args.lef)
-    step = 2000
-    grid = {}
-    vias = via_layers(routed_text, args.lef)
-    pads = via_pads(routed_text, args.lef)
-    for name, entry in entries_of(args.routed).items():
-        if name not in changed:
-            continue
-        rects, placed = shapes(entry, widths, vias, {})
-        for layer, x1, y1, x2, y2 in with_pads(rects, placed, pads):
-            box = (x1 - args.margin, y1 - args.margin, x2 + args.margin, y2 + args.margin)
-            for gx in range(box[0] // step, box[2] // step + 1):
-                for gy in range(box[1] // step, box[3] // step + 1):
-                    grid.setdefault((layer, gx, gy), []).append(box)
-    vias = via_layers(text, args.lef)
-    pads = via_pads(text, args.lef)
-    rules = ndr_widths(text)
-    found = []
-    held = []
-    for name, entry in entries_of(args.input).items():
-        if name in changed or name in near or name in listed or "NONDEFAULTRULE" in entry or "+ ROUTED" not in entry:
-            continue
-        rects, placed = shapes(entry, widths, vias, rules)
-        if any(x1 < box[2] and x2 > box[0] and y1 < box[3] and y2 > box[1]
-               for layer, x1, y1, x2, y2 in with_pads(rects, placed, pads)
-               for gx in range(x1 // step, x2 // step + 1) for gy in range(y1 // step, y2 // step + 1)
-               for box in grid.get((layer, gx, gy), [])):
-            (held if name in special else found).append(name)
-    with open(args.output, "a") as handle:
-        handle.write("".join(f"{name}\n" for name in found))
-    print(f"neighbours: {len(found)} held nets lie beside the new wiring and are routed nets in the next try"
-          f"{', ' + str(len(held)) + ' stay held since the router altered them' if held else ''}")
-
-
-def crossing(args):
-    """Nets with metal over the given cells on the pin layers, which the router has to move to reach
-    the cells' pins."""
-    with open(args.input) as handle:
-        text = handle.read()
-    cells = [tuple(int(v) for v in line.split()[1:5]) for line in open(args.cells) if line.strip()]
-    widths = lef_widths(args.lef)
-    vias = via_layers(text, args.lef)
-    rules = ndr_widths(text)
-    pads = via_pads(text, args.lef)
-    start, end = sections(text)
-    names = []
-    kept = []
-    for name, entry in net_entries(text[text.index("\n", start + 1):end]):
-        if "+ ROUTED" not in entry:
-            continue
-        rects, placed = shapes(entry, widths, vias, rules)
-        shapes_here = with_pads(rects, placed, pads)
-        if any(layer in args.layers and x1 < cell[2] and x2 > cell[0] and y1 < cell[3] and y2 > cell[1]
-               for layer, x1, y1, x2, y2 in shapes_here for cell in cells):
-            (kept if "NONDEFAULTRULE" in entry else names).append(name)
-    with open(args.output, "w") as handle:
-        handle.write("".join(f"{name}\n" for name in names))
-    print(f"crossing: {len(names)} nets cross the {len(cells)} cells on {' '.join(args.layers)}"
-          f"{', and ' + str(len(kept)) + ' with a non-default rule keep their wiring' if kept else ''}")
 
 
 def compare(args):
@@ -467,8 +370,6 @@ def main():
     first.add_argument("--near", required=True, help="list of the nets kept as routed nets near the change")
     first.add_argument("--special", help="nets held as special wiring wherever they lie")
     first.add_argument("--margin", type=int, default=3000, help="around the changed nets' cells, database units")
-    first.add_argument("--windows", help="boxes of the changed nets' pins, instead of one box around every cell")
-    first.add_argument("--near-extra", help="nets kept as routed nets wherever they lie")
     second = sub.add_parser("compare")
     second.add_argument("input")
     second.add_argument("routed")
@@ -483,24 +384,8 @@ def main():
     third.add_argument("routed")
     third.add_argument("nets")
     third.add_argument("output")
-    sixth = sub.add_parser("neighbours")
-    sixth.add_argument("input")
-    sixth.add_argument("routed")
-    sixth.add_argument("nets")
-    sixth.add_argument("near")
-    sixth.add_argument("special")
-    sixth.add_argument("output")
-    sixth.add_argument("--lef", nargs="+", required=True)
-    sixth.add_argument("--margin", type=int, default=300, help="around the new wiring, database units")
-    fifth = sub.add_parser("crossing")
-    fifth.add_argument("input")
-    fifth.add_argument("cells", help="a box a cell, one a line (name x1 y1 x2 y2)")
-    fifth.add_argument("output")
-    fifth.add_argument("--lef", nargs="+", required=True)
-    fifth.add_argument("--layers", nargs="+", default=["M1", "M2"])
     args = parser.parse_args()
-    {"hold": hold, "compare": compare, "touched": touched, "wires": wires, "crossing": crossing,
-     "neighbours": neighbours}[args.mode](args)
+    {"hold": hold, "compare": compare, "touched": touched, "wires": wires}[args.mode](args)
 
 
 if __name__ == "__main__":

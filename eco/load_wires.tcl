@@ -1,7 +1,7 @@
 source flow/config.tcl
 set build $::env(FLOW_BUILD)
-read_db $build/$::env(ECO_ROUTE_EDIT).odb
-source $build/$::env(ECO_ROUTE_STEM)_wires.tcl
-check_antennas -report_file $build/reports/$::env(ECO_ROUTE_REPORT)_antennas.txt
-write_db $build/$::env(ECO_ROUTE_OUTPUT).odb
-write_def $build/$::env(ECO_ROUTE_OUTPUT).def
+read_db $build/eco_1_edit.odb
+source $build/eco_2_wires.tcl
+check_antennas -report_file $build/reports/eco_antennas.txt
+write_db $build/eco_2_route.odb
+write_def $build/eco_2_route.def

@@ -1,16 +1,14 @@
 source flow/config.tcl
-load_settings route
-load_settings drt
+source flow/settings/route.tcl
+source flow/settings/drt.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports
-set stem $build/$::env(ECO_ROUTE_STEM)
-set prefix $reports/$::env(ECO_ROUTE_REPORT)
 set_thread_count $drt(threads)
 
 foreach lef [concat [list $tech_lef] [kit_files lef {}] $macro_lefs] {
   read_lef $lef
 }
-read_def ${stem}_held.def
+read_def $build/eco_2_held.def
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
@@ -24,24 +22,24 @@ set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 foreach {layer adjustment} $route(adjustment) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations $route(congestion_iterations) -congestion_report_file ${prefix}_congestion.rpt
+global_route -congestion_iterations $route(congestion_iterations) -congestion_report_file $reports/eco_congestion.rpt
 
 # the nets near the change keep their wiring and get no guides, so that the router routes only the
 # changed nets and checks them against those
-foreach name [split [string trim [read [open ${stem}_near.txt]]] "\n"] {
+foreach name [split [string trim [read [open $build/eco_2_near.txt]]] "\n"] {
   [$block findNet $name] clearGuides
 }
-detailed_route -droute_end_iter $drt(end_iteration) -output_drc ${prefix}_route_drc.rpt \
-  -output_maze ${stem}_maze.log -drc_report_iter_step 5 -verbose 1
-write_def ${stem}_scratch.def
+detailed_route -droute_end_iter $drt(end_iteration) -output_drc $reports/eco_route_drc.rpt \
+  -output_maze $build/eco_2_maze.log -drc_report_iter_step 5 -verbose 1
+write_def $build/eco_2_scratch.def
 
 # a fault on a changed net stops the stage; faults between unchanged nets are this copy's reading of
 # wiring that the release signed off, and the comparison afterwards proves that the router left
 # those nets alone
-set changed [split [string trim [read [open $build/$::env(ECO_ROUTE_NETS)]]] "\n"]
+set changed [split [string trim [read [open $build/eco_nets.txt]]] "\n"]
 set own 0
 set other 0
-set drc_file [open ${prefix}_route_drc.rpt]
+set drc_file [open $reports/eco_route_drc.rpt]
 while {[gets $drc_file line] >= 0} {
   if {![regexp {srcs:(.*)} $line -> sources]} continue
   set hit 0
@@ -59,5 +57,5 @@ while {[gets $drc_file line] >= 0} {
 close $drc_file
 puts "eco route: $own faults on changed nets, $other between unchanged nets"
 if {$own > 0} {
-  error "eco route: the router left $own faults on changed nets, see ${prefix}_route_drc.rpt"
+  error "eco route: the router left $own faults on changed nets, see $reports/eco_route_drc.rpt"
 }

@@ -167,26 +167,26 @@ after the round.
      - not reached
      - not reached
 
+Outcome
+-------
+
+The method's scripts (flow/eco.tcl and the ECO scripts with file names as
+settings) are kept in commit 53a1f70 and are not in the flow. Release 2.0's
+round takes the full reroute, as release 1.0's, with the one hold margin of
+the 2.0 settings. ECO 1's scripts are back to their released form.
+
 Still open
 ----------
 
-- Variant 2's round does not finish on a repair like C9's. The faults that
-  the copy reads between kept nets and held nets, and the patches that the
-  router then adds to kept nets, have to be understood first. They may come
-  from how the held wiring is written as rectangles (eco/hold_nets.py,
-  ``hold``), which ECO 1's small window did not show.
+- The round on the changed nets alone does not finish on a repair like C9's.
+  The faults that the copy reads between kept nets and held nets, and the
+  patches that the router then adds to kept nets, have to be understood
+  first. They may come from how the held wiring is written as rectangles
+  (``hold`` in the ECO's net script), which ECO 1's small window did not
+  show.
 - No run reached the splice of the copy's wiring into the round's session,
-  its comparison with the edited DEF, or the figures after the round, so
-  those steps of flow/eco.tcl have not run.
-- Without ``FLOW_VARIANT`` the round takes the full reroute. This was checked
-  by reading flow/eco.tcl, not by a rerun of 1.0's round.
-- ECO 1's route stage was run again with the changed scripts (eco/route.tcl
-  on copies of E4's eco_1_edit.def, eco_1_edit.odb and eco_nets.txt, 942 s).
-  Its held and routed DEF files, net lists, encoder commands, router and
-  antenna reports and eco_2_route.odb equal E4's byte for byte, and its log
-  reads E4's lines (``eco route: 0 faults on changed nets, 12 between
-  unchanged nets`` and the same comparison).
-- The two clock leaf nets among the crossing nets are routed again by the
-  method, as the full reroute also does. Their effect on the tree was not
-  measured, since no run reached the figures after the round.
+  its comparison with the edited DEF, or the figures after the round.
+- The two clock leaf nets among the crossing nets were not measured for
+  their effect on the tree, since no run reached the figures after the
+  round.
 - The router used 14 threads (``drt(threads)``), as in C9's round.

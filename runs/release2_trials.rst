@@ -47,8 +47,14 @@ shifted whole subtrees. D4 moved only to nets with at most 400 registers below
 them and timed each move before the next, which took about 40 s a move (7
 moves in 5 minutes), so it was stopped. D6 took the arrival at the pin of the
 candidate net nearest the gate, kept the candidates in the lower tree, moved
-at most one gate onto a net in a pass and timed the pass again. Its first
-pass kept 35 of 47 moves and its second 26 of 41, at about 12 minutes a pass.
+at most one gate onto a net in a pass and timed the pass again. Its three
+passes kept 35 of 47, 26 of 41 and 23 of 34 moves, and the tree stage took
+3,093 s against 573 s without the window. Each kept move raised its own
+group's least margin, setup included, but the design as a whole came out
+with more hold misses than without the window, and more hold cells (next
+table). The window was judged on three well-founded tries (D3, D4, D6) and
+is not in the flow; its code is in commit 5cd0887. The skew between gated
+branches stays as the builder, the trim and the useful-skew step leave it.
 
 SRAM window and fabric delay
 ----------------------------
@@ -142,8 +148,24 @@ Hold cells
      - 1,630 (1,178 endpoints, margin 8)
      - 54 (44 endpoints)
      - +10.9
+   * - D6
+     - 716 and 353
+     - 2,016 (1,221 endpoints, margin 8)
+     - 83 (43 endpoints)
+     - +6.2
 
-D5's settings went into the whole chain (run D7). The group window is not
-among them: it took 12 minutes a pass, one move in four did not hold once
-timed, and without it the hold stages already stayed far below the 3,000
-cells of the target.
+D5's settings went into the whole chain (run D7), which repeated D5's tree
+and hold stages exactly.
+
+Insertion delay
+---------------
+
+After D5's tree stage the latest core register arrived at 350.5 ps at SS on
+placement parasitics (``spare_40_flop``), against 331.1 ps at the same point
+of C9, which ended at 309.2 ps once routed and extracted. The SRAM window
+hangs each SRAM's first branch buffer on a net up to 60 um away, and where
+that net is a trunk net the added wire loads the whole subtree below it.
+Trial D8 put that buffer at the tapped net's pin nearest the SRAM when that
+pin lies more than 10 um away; the latest register then arrived at 344.3 ps
+and the core mean fell from 311.8 to 305.9 ps. D8's change is not in the
+flow of D7.
