@@ -165,6 +165,26 @@ and the DRC count from detailed routing.
      - as C7 and E2
      - 21,613 and 21,615 with macros
      - see eco1.rst
+   * - P1 and P2 post-route round on the changed nets alone
+     - C9's routed database (flow of commit 53a1f70, variant 2)
+     - the round's repair (8 cells, 16 signal nets), then ECO 1's copy method on the changed nets; P1 stopped on 2 faults on changed nets, P2 stopped in its third try with every changed net clean and 539 to 817 faults between kept and held nets
+     - not reached
+     - not reached
+     - not reached
+     - none
+     - 913 (P1), 539 to 817 (P2), between unchanged nets
+     - as C9
+     - see postroute_round.rst
+   * - D1 to D6 release 2.0 trials
+     - 5252103 with eco/rtl.patch (flow of commit 5cd0887 and its drafts)
+     - tree stage and both hold stages of variant 2 in folders of their own; chain order, SRAM window, fabric delay, group window, one hold margin
+     - +8.3 (D1), +10.9 (D5), +6.2 (D6) after the tree stage, placement parasitics
+     - 0
+     - met at FF after the hold stages; 3,450 (D1), 1,684 (D5), 2,099 (D6) hold cells
+     - none
+     - none
+     - 20,973 with macros after the tree (D5)
+     - see release2_trials.rst
 
 Cell counts include the seven macros at synthesis and exclude taps after
 placement.
@@ -183,3 +203,6 @@ Records
 * `ECO round in the chain, Liberty models and the release run <route_c6.rst>`_ (C6)
 * `Release run from an empty build folder <release_c7.rst>`_ (C7)
 * `ECO 1: ERROR on unmapped AHB offsets <eco1.rst>`_ (E1, E2, C8 with E3, and C9 with E4)
+* `Hold cells of release 1.0 by endpoint <hold_split_c7.rst>`_ (C9's layout)
+* `Post-route round on the changed nets alone <postroute_round.rst>`_ (P1, P2)
+* `Release 2.0 trials <release2_trials.rst>`_ (D1 to D6, D8)

@@ -9,27 +9,80 @@ block on a second, asynchronous clock. The block is implemented flat on ASAP7
 at 850 MHz (SS, 0.63 V, 100 C) with seven SRAM macros and about 50,000 placed
 standard cells, using the project's own Yosys and OpenROAD Tcl flow.
 
-The design is signed off. Run C7 built it with `make signoff` in a clean
-checkout of commit 615c817 from an empty build folder: every stage to GDS,
-the hand-off views, the whole sign-off run and the own checks, in one
-command of 4 h 17 min. Its sign-off run reads `SIGNOFF PASS emb_slice: 30
-passed`, with signoff/pending empty, and every own check passes on the same
-layout, the read-back of the hand-off views included. C7 repeated run C6 to
-the byte in the final DEF and netlist.
-
-Release 1.1 is release 1.0 with ECO 1: a transfer to an unmapped AHB offset
-now gets the ERROR response. The ECO is a scripted stage on 1.0's routed
-database, with its own sign-off configuration. Run E4 (release part C9) ran
-`make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release` once, in a
-clean checkout of commit eaa4ae5 from an empty build folder: it built 1.0
-and the ECO to their views, and its two sign-off runs read `SIGNOFF PASS
-emb_slice` and `SIGNOFF PASS emb_slice_eco1`; every own check passes on both
-layouts. The command took 5 h 13 min. C9 repeats C7 and C8, and E4 repeats E2
-and E3, to the byte in the final DEF and netlist and in every view.
+Releases 1.0 and 1.1 are signed off. Release 1.0 was built by run C7 and
+release 1.1 (1.0 with ECO 1) by run E4, each from an empty build folder, and
+both sign-off runs read SIGNOFF PASS with every own check passing (sections
+Release 1.0 and Release 1.1 below). Release 2.0, a second base layout of
+1.1's function with its hold repair recovered at its causes and with spare
+cells for metal-only changes, is in progress and not signed off (section
+Release 2.0). From commit 5cd0887 on, `make signoff` builds release 2.0 and
+`make signoff-1.1` builds releases 1.0 and 1.1 as `make signoff` did before.
 
 ![Units, macros and upper-layer wiring of the routed slice](doc/emb_slice.png)
 
-## Targets and results
+## Release 2.0
+
+Release 2.0 lays out release 1.1's function again (rtl/ with eco/rtl.patch,
+tb/ with eco/tb.patch, the twelve bench runs of eco/design.json) with 1.0's
+constraints, limits, outline, pins, pin order, macro placement and grid plan.
+It is variant 2 of the flow: `FLOW_VARIANT=2` makes each stage read
+flow/settings_2 after flow/settings, and every 2.0 change in a shared script
+is selected by a setting that only flow/settings_2 holds. It builds in
+build/flow2, build/views2 and build/gatesim2, and signoff/emb_slice_2.toml is
+its sign-off configuration, with 2.0's synthesis of the patched RTL as
+files.synth.
+
+The hold repair of 1.0 was split by cause on its layout before any change
+(runs/hold_split_c7.rst): of 10,630 hold cells, 5,708 served SI pins, whose
+hold check stays in `func` with `scan_en` at 0, 2,590 the SRAM inputs, 925
+the skew between gated branches, 838 input ports and 569 the fabric tree
+against the core tree in `shift`. Release 2.0 answers them as follows
+(runs/release2_trials.rst, doc/spec.rst Clock tree, Scan shift and Spare
+cells):
+
+| Cause | Change in 2.0 | Effect in the trials |
+|---|---|---|
+| SI pins | chains walk one clock gate's registers after another (127 groups in 16 chains of 520 or 521) | SI misses before repair nearly gone |
+| SRAM inputs | each SRAM's branch is taken from the ungated net that leaves the most of input hold at FF, output hold at SS and input setup at SS; T0 and T1 alike against W and L0 | input hold at FF before repair from -30.9 to +14.7 ps to +25.3 to +68.9 ps after the first pass; the tag loop's setup at SS 87 to 110 ps better |
+| fabric tree in `shift` | two HB4xp67 stages at `hclk` bring the fabric mean to 293.0 ps against the core's 311.8 ps at SS | the crossings took 430 hold cells in C9, and 36 crossing paths failed before repair in D1 |
+| hold repair | the tree stage repairs setup only; the shift and functional hold stages time FF alone, with one margin of 8 ps | 1,630 and 54 cells, against 10,349 in C9's three stages |
+| gated branches | a group window that moved clock gates by slack was tried three times and made hold worse; it is not in the flow | stays as the builder and the trim leave it |
+| post-route round | routing only the changed nets by ECO 1's method was tried twice on C9's round and did not converge (runs/postroute_round.rst); the round routes the whole layout again | stays at about 95 minutes |
+
+Spare cells: 684 cells in 83 clusters (1.34% of the placed cells), 56 at
+12.5 um over the control logic and 27 at 25 um elsewhere, each with NAND2,
+NOR2, AOI21, OAI21, INV and BUF gates on a tie-low and a scan flip-flop with
+its data input tied, below nine spare clock gates that are closed in
+functional mode and opened by `scan_en` (runs/spares.png). The gates' enable
+comes from one scan flip-flop that holds a tie-high, because a tie-low on the
+enable leaves the spare flip-flops unclocked for the timer and the SI pins
+behind them unconstrained (doc/design_review.rst, W2).
+
+The recovery targets are checked on the final layout by scripts/recovery.tcl
+(`make recovery`), and the spares by scripts/check_spares.tcl (`make
+check-spares`); each has fault entries in signoff/emb_slice_2.toml.
+
+| Figure | 1.0 (C7) | 2.0 target | 2.0 |
+|---|---|---|---|
+| Hold cells, both modes | 10,630 | at most 3,000 | not yet measured on a final layout |
+| Standard-cell area without spares | 8,217.5 um2 | at most 7,720 um2 | not yet measured |
+| Load power at TT, bench `workload` | 10.279 mW | at most 9.97 mW | not yet measured |
+| Idle power at TT, bench `idle` | 1.418 mW | at most 1.418 mW and 15% of load | not yet measured |
+
+Open for 2.0:
+
+- No 2.0 layout has been routed, extracted and signed off yet, so none of
+  the targets above or the mission's targets is met or missed on 2.0.
+- The 1.0 chain has not been shown unchanged: the shared scripts changed, so
+  every stage of 1.0 runs again, and a clean build of `make signoff-1.1` has
+  to repeat C7 and E4 byte for byte.
+- The post-route round still routes the whole layout again.
+- The latest registers after the tree stage are the spare flip-flops, at
+  350.5 ps at SS on placement parasitics against 331.1 ps at that point of
+  C9; trial D8 took 6 ps off by placing each SRAM's first branch buffer at its
+  tap, and is not in the flow yet.
+
+## Release 1.0: targets and results
 
 Figures come from run C7 (runs/release_c7.rst): `make signoff` at commit
 615c817 from an empty build folder, with the RTL of commit 5252103 and the
@@ -38,8 +91,10 @@ build. They equal those of run C6 (runs/route_c6.rst), which built the same
 layout and whose sign-off run renewed runs/signoff.csv, and to those of run
 C8 and C9, the release parts of runs E3 and E4 (Release 1.1), which built
 the layout again from an empty build folder at commits ba9d5d0 and eaa4ae5
-and whose `--release` sign-off runs read the same. Commits after 15a293a leave the release's RTL,
-constraints and flow scripts as they are.
+and whose `--release` sign-off runs read the same. Commits after 15a293a leave the release's RTL
+and constraints as they are, and its flow scripts up to edab701; from
+5cd0887 on the flow scripts carry release 2.0's variant, which 1.0's
+settings leave off.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -64,7 +119,7 @@ The project's own margins, aimed at beyond the limits, are met on C7 (and C6): s
 +31.6 ps against an aim of +15 ps, hold at least +8.4 ps against +5 ps at SS
 and FF in both modes, and an insertion delay of 309.2 ps against 330 ps.
 
-## What is closed and what is open
+## Release 1.0: what is closed and what is open
 
 Closed: the specification, interface and integration documents with the
 review table; the bit-exact reference model and the two Murphi models; the full
@@ -168,9 +223,12 @@ holds where two ERROR causes meet, and the release from which each behaviour
 holds; doc/design_review.rst lists the hazards of the change (U1 to U5) with
 the tests that cover them.
 
-The released RTL and testbench are locked, and the constraints and flow
-scripts of 1.0 are unchanged, so `make signoff` still builds the 1.0 database
-and its sign-off figures as in C7. The change is eco/rtl.patch and
+The released RTL and testbench are locked, and the constraints of 1.0 are
+unchanged. Up to commit edab701 its flow scripts were unchanged too; from
+5cd0887 on they hold the 2.0 variant's changes, each selected by a setting
+that 1.0's settings leave off, and `make signoff-1.1` builds 1.0 and 1.1.
+That it still builds them byte for byte as C7 and E4 is not yet shown
+(Release 2.0, open items). The change is eco/rtl.patch and
 eco/tb.patch, which make applies to copies under build/eco/src, and the ECO's
 stages in eco/, which run on build/flow/6_final.odb after the release chain:
 
@@ -244,9 +302,9 @@ Open for 1.1:
 | model/ | reference model, vector generator, pytest cases, Murphi models |
 | tests/cases/ | vectors generated by `make vectors` |
 | constraints/ | SDC of the modes `func` and `shift` |
-| flow/ | one Yosys or OpenROAD script per stage, settings by stage, make rules |
-| scripts/ | floorplan and scan check, scan shift, four-state reset, SLVT share, insertion delay and power checks |
-| signoff/ | sign-off configuration and the specification's limits |
+| flow/ | one Yosys or OpenROAD script per stage, settings by stage (flow/settings, and flow/settings_2 for release 2.0), make rules |
+| scripts/ | floorplan and scan check, scan shift, four-state reset, SLVT share, insertion delay and power checks; release 2.0's recovery and spare checks and the hold-cell split |
+| signoff/ | sign-off configurations of 1.0, ECO 1 and 2.0, and the specification's limits |
 | doc/ | specification, interface, integration notes, design review |
 | eco/ | ECO 1: RTL and testbench patches, design file of the patched sources, netlist patch, edit, route and final stages, make rules |
 | runs/ | table of runs, run records, layout picture and report excerpts |
@@ -264,8 +322,11 @@ installed `signoff` command; only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing test: model tests, sign-off lock, design, bench, coverage and mutants, lock, design and bench of the ECO configuration, the flow through scan stitching and legalized placement, the early sign-off run and the floorplan and scan check |
-| `make signoff` | release 1.0 (every stage to GDS, the hand-off views, the whole sign-off run and the project's own checks) and ECO 1 (its stages, views, sign-off run and own checks), the two side by side once 1.0's final database exists; `SIGNOFF_FLAGS=--release` or `--record` goes to both sign-off runs; 5 h 13 min in run E4, outside CI |
+| `make test` | the landing test: model tests, sign-off lock, design, bench, coverage and mutants of 1.0's configuration, lock, design and bench of 2.0's, and 2.0's flow through scan stitching, spares and legalized placement with the early sign-off run, the floorplan and scan check and the spare check |
+| `make signoff` | release 2.0: every stage to GDS in build/flow2, the hand-off views in build/views2, the gate-level activity, the sign-off run of signoff/emb_slice_2.toml and every own check with the recovery and spare checks; `SIGNOFF_FLAGS=--release` or `--record` goes to the sign-off run; outside CI |
+| `make signoff-1.1` | release 1.0 (every stage to GDS, the hand-off views, the whole sign-off run and the project's own checks) and ECO 1 (its stages, views, sign-off run and own checks), the two side by side once 1.0's final database exists; `SIGNOFF_FLAGS=--release` or `--record` goes to both sign-off runs; 5 h 13 min in run E4 (as `make signoff`), outside CI |
+| `make place-2`, `make gds-2`, `make early-2` | release 2.0's flow through placement or to GDS in build/flow2; the early sign-off run with the floorplan, scan and spare checks on its placed database |
+| `make recovery`, `make check-spares`, `make hold-split` | the recovery figures, the spare check and the split of hold cells by stage and endpoint, on the final database of the build folder that `FLOW_BUILD` names |
 | `make gds`, `make views` | the routed layout and its GDS; abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in build/views |
 | `make place` | the flow through legalized placement with reports in build/flow/reports |
 | `make model` | the Murphi models, outside CI (about two minutes) |
@@ -277,7 +338,7 @@ installed `signoff` command; only its SIGNOFF PASS counts as signed off.
 | `make eco1` | ECO 1 on build/flow/6_final.odb: reference synthesis, netlist patch, edit, route, final, GDS and views in build/eco |
 | `make eco1-signoff` | `make eco1`, the ECO's sign-off run (build/signoff/emb_slice_eco1) and every own check on the ECO layout (`make eco1-checks`) |
 | `make eco1-proofs` | the three proofs of the surviving mutants on the patched RTL (about an hour) |
-| `make function-eco` | lock, design and bench of the ECO configuration, part of `make test` |
+| `make function-eco`, `make function-2` | lock, design and bench of the ECO configuration or of 2.0's; the second is part of `make test` |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`.
 Build results go to `build/`.
