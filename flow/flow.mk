@@ -156,11 +156,11 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_gds.hash
 	  -r,flow/gds_picture.py,$(FLOW_BUILD)/6_picture.log)
 
 $(FLOW_BUILD)/insertion_delay.hash: $(FLOW_BUILD)/6_final.odb scripts/insertion_delay.tcl $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SDC) flow_force
-	$(call flow_stamp)
+	$(call flow_stamp,$(INSERTION_LIMIT))
 $(FLOW_BUILD)/reports/insertion_delay.txt: $(FLOW_BUILD)/insertion_delay.hash
 	@rm -f $@.new
 	@for corner in SS TT FF; do \
-	  FLOW_BUILD=$(FLOW_BUILD) CORNER=$$corner $(OPENROAD) scripts/insertion_delay.tcl > $(FLOW_BUILD)/insertion_delay_$$corner.log 2>&1; \
+	  FLOW_BUILD=$(FLOW_BUILD) CORNER=$$corner $(if $(INSERTION_LIMIT),INSERTION_LIMIT=$(INSERTION_LIMIT)) $(OPENROAD) scripts/insertion_delay.tcl > $(FLOW_BUILD)/insertion_delay_$$corner.log 2>&1; \
 	  status=$$?; grep "^insertion delay" $(FLOW_BUILD)/insertion_delay_$$corner.log | tee -a $@.new; \
 	  if [ $$status -ne 0 ]; then echo "insertion delay: check failed at $$corner (exit $$status)"; exit 1; fi; \
 	done

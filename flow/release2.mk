@@ -4,7 +4,8 @@ R2_CONFIG := signoff/emb_slice_2.toml
 R2_FLOW := build/flow2
 R2_GATESIM := build/gatesim2
 R2_RTL := $(addprefix $(ECO_SRC)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv))))
-R2_VARS = FLOW_BUILD=$(R2_FLOW) FLOW_VARIANT=2 FLOW_RTL="$(R2_RTL)" CONFIG=$(R2_CONFIG) \
+# the project's margin on the insertion delay is a target of 2.0, so its check holds to it
+R2_VARS = FLOW_BUILD=$(R2_FLOW) FLOW_VARIANT=2 FLOW_RTL="$(R2_RTL)" CONFIG=$(R2_CONFIG) INSERTION_LIMIT=330 \
   VIEWS_BUILD=build/views2 VIEWS_CHECK_BUILD=build/views_check2 \
   GATESIM_NETLIST=$(R2_FLOW)/6_final.v GATESIM_BUILD=$(R2_GATESIM) GATESIM_TB=$(ECO_SRC)/tb \
   POWER_LOAD_VCD=$(R2_GATESIM)/activity_load.vcd POWER_LOAD_WINDOW=$(R2_GATESIM)/activity_load.window \
@@ -42,5 +43,5 @@ signoff-2: gds views $(POWER_LOAD_VCD) $(POWER_LOAD_WINDOW) $(POWER_IDLE_VCD) $(
 	  $(MAKE) --no-print-directory power-ratio || status=1; \
 	  signoff run $(R2_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/emb_slice_2 || status=1; \
 	  echo "signoff: release 2.0 sign-off run $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
-	  $(MAKE) --no-print-directory -k own-checks recovery check-spares || status=1; \
+	  $(MAKE) --no-print-directory -k own-checks clock-slew recovery check-spares || status=1; \
 	  echo "signoff: release 2.0 own checks $$(( $$(date +%s) - start )) s"; exit $$status

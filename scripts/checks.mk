@@ -77,3 +77,17 @@ $(FLOW_BUILD)/reports/check_spares.txt: $(FLOW_BUILD)/check_spares.hash
 	@FLOW_BUILD=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) SPARE_DB=$(SPARE_DB) $(OPENROAD) scripts/check_spares.tcl > $(FLOW_BUILD)/check_spares.log 2>&1; \
 	  status=$$?; grep "^pass\|^FAIL\|^check_spares" $(FLOW_BUILD)/check_spares.log > $@.new; cat $@.new; \
 	  if [ $$status -ne 0 ]; then rm -f $@.new; exit 1; fi; mv $@.new $@
+
+# slew at the clock pins of registers, clock gates and srams, at every corner and mode; every
+# session runs, and any one failing fails the check
+.PHONY: clock-slew
+clock-slew: $(FLOW_BUILD)/reports/clock_slew.txt
+$(FLOW_BUILD)/clock_slew.hash: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef scripts/clock_slew.tcl $(FLOW_COMMON) $(FLOW_SDC) flow_force
+	$(call flow_stamp)
+$(FLOW_BUILD)/reports/clock_slew.txt: $(FLOW_BUILD)/clock_slew.hash
+	@rm -f $@.new; status=0; \
+	for corner in SS TT FF; do for mode in func shift; do \
+	  FLOW_BUILD=$(FLOW_BUILD) CORNER=$$corner MODE=$$mode $(OPENROAD) scripts/clock_slew.tcl > $(FLOW_BUILD)/clock_slew_$${corner}_$$mode.log 2>&1 || status=1; \
+	  grep "^clock slew\|^  " $(FLOW_BUILD)/clock_slew_$${corner}_$$mode.log | tee -a $@.new; \
+	done; done; \
+	if [ $$status -ne 0 ]; then rm -f $@.new; exit 1; fi; mv $@.new $@

@@ -128,3 +128,11 @@ build = "openroad -no_init -no_splash -exit tests/faults/spare_input_open.tcl"
 command = "env FLOW_VARIANT=2 SPARE_DB=build/flow2/6_final.odb openroad -no_init -no_splash -exit scripts/check_spares.tcl"
 says = "FAIL: ties: spare_0_nand2_1/A is not driven"
 needs = ["build/flow2/6_final.odb"]
+
+# every leaf buffer of the core tree swapped to a BUFx2, timed at TT
+[[fault]]
+name = "clock_slew"
+build = "openroad -no_init -no_splash -exit tests/faults/clock_slew.tcl"
+command = "env FLOW_BUILD=build/flow2 CORNER=TT MODE=func openroad -no_init -no_splash -exit scripts/clock_slew.tcl"
+says = "clock slew: FAIL at TT in func"
+needs = ["build/flow2/6_final.odb", "build/flow2/6_final.spef"]
