@@ -465,6 +465,15 @@ while it was built.
        arrival are captured by registers clocked after the mean (the fill
        and stream inputs: 838 of 1.0's hold cells).
      - Moderate
-     - Not among the plan's causes. The tree's group moves were tried on it
-       (release 2.0 trials).
+     - Not among the plan's causes. A group window that moved clock gates by
+       slack was tried three times and left more hold misses than none, so
+       these registers keep the builder's latency and their hold cells.
      - The split of the 2.0 layout
+   * - W7
+     - T0 and T1 each have two clock pins of 25 fF on one BUFx8 branch
+       buffer. The clock-pin slew check read 72.2 ps at SS on C9's layout
+       and 68.4 ps on 2.0's tree stage, over 60 ps.
+     - Moderate
+     - BUFx12f branch buffers, with the first one at its tap (trial D9:
+       55.4 ps at worst at SS on placement parasitics); not yet in the flow.
+     - The clock-pin slew check at SS, TT and FF in both modes

@@ -167,5 +167,13 @@ hangs each SRAM's first branch buffer on a net up to 60 um away, and where
 that net is a trunk net the added wire loads the whole subtree below it.
 Trial D8 put that buffer at the tapped net's pin nearest the SRAM when that
 pin lies more than 10 um away; the latest register then arrived at 344.3 ps
-and the core mean fell from 311.8 to 305.9 ps. D8's change is not in the
-flow of D7.
+and the core mean fell from 311.8 to 305.9 ps. D9 added BUFx12f branch
+buffers to D8, since the clock-pin slew check read T0's and T1's clock pins
+(two 25 fF pins on one BUFx8) at 68.4 and 67.1 ps at SS on D7's tree stage
+and at 72.2 ps on C9's routed layout. In D9 the worst clock pin at SS was a
+spare flip-flop at 55.4 ps, the latest register 340.3 ps and the core mean
+305.4 ps, all on placement parasitics (the check's script with the
+placement estimate in place of the SPEF). D10 gave each spare clock gate at
+most 5 flip-flops (20 gates): the builder then put 79 delay buffers in the
+tree against 61, and the latest register arrived at 353.6 ps, so the gates
+stay at 10 flip-flops. D8 and D9 are not in the flow of D7.
