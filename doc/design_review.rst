@@ -477,3 +477,14 @@ while it was built.
      - BUFx12f branch buffers, with the first one at its tap (trial D9:
        55.4 ps at worst at SS on placement parasitics); not yet in the flow.
      - The clock-pin slew check at SS, TT and FF in both modes
+   * - W8
+     - Chains that walk one clock group after another cross the die for
+       each group, so the nets that drive SI pins, which are also their
+       flip-flops' functional outputs, doubled in length (91,900 um of
+       half-perimeter on run D7 against 46,296 um on C9) and switch with the
+       data in functional mode.
+     - Serious
+     - Open. Ordering by clock leaf after the tree, with steps between
+       neighbouring leaves of one group, would keep both the short hops and
+       the few branch changes.
+     - Load power on the 2.0 layout (recovery check)

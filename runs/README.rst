@@ -185,6 +185,16 @@ and the DRC count from detailed routing.
      - none
      - 20,973 with macros after the tree (D5)
      - see release2_trials.rst
+   * - D7 release 2.0's whole chain
+     - 5252103 with eco/rtl.patch (flow of commit 5cd0887, round of a25084c)
+     - every stage to detailed route, then the post-route round (running at this commit)
+     - -12.8 after global route (global-route parasitics)
+     - -46.9
+     - +22.5 at SS and +8.1 at FF after global route; 1,722 hold cells
+     - 0
+     - 15,440 after the first pass, 0 after four
+     - 21,148 with macros after global route
+     - see release2_d7.rst
 
 Cell counts include the seven macros at synthesis and exclude taps after
 placement.
@@ -205,4 +215,5 @@ Records
 * `ECO 1: ERROR on unmapped AHB offsets <eco1.rst>`_ (E1, E2, C8 with E3, and C9 with E4)
 * `Hold cells of release 1.0 by endpoint <hold_split_c7.rst>`_ (C9's layout)
 * `Post-route round on the changed nets alone <postroute_round.rst>`_ (P1, P2)
-* `Release 2.0 trials <release2_trials.rst>`_ (D1 to D6, D8)
+* `Release 2.0 trials <release2_trials.rst>`_ (D1 to D6, D8 to D10)
+* `Release 2.0's whole chain <release2_d7.rst>`_ (D7)

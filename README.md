@@ -77,6 +77,15 @@ Open for 2.0:
   every stage of 1.0 runs again, and a clean build of `make signoff-1.1` has
   to repeat C7 and E4 byte for byte.
 - The post-route round still routes the whole layout again.
+- Run D7 (runs/release2_d7.rst) has routed the 2.0 layout with no router
+  violation and 1,722 hold cells before the post-route round, against
+  10,625 in C9 at that point. Its chains by clock group doubled the length
+  of the nets that drive SI pins (91,900 um against 46,296 um of
+  half-perimeter), which are also functional nets, so load power may not
+  fall as planned (doc/design_review.rst, W8).
+- The clock-pin slew check reads T0's and T1's clock pins at 72.2 ps at SS on
+  C9's layout and 68.4 ps on D7's tree stage, over 60 ps; trial D9's BUFx12f
+  branch buffers brought the worst to 55.4 ps and are not yet in the flow.
 - The latest registers after the tree stage are the spare flip-flops, at
   350.5 ps at SS on placement parasitics against 331.1 ps at that point of
   C9; trial D8 took 6 ps off by placing each SRAM's first branch buffer at its
