@@ -484,7 +484,9 @@ while it was built.
        half-perimeter on run D7 against 46,296 um on C9) and switch with the
        data in functional mode.
      - Serious
-     - Open. Ordering by clock leaf after the tree, with steps between
-       neighbouring leaves of one group, would keep both the short hops and
-       the few branch changes.
+     - Each group is walked from the flip-flop nearest the end of the group
+       before, each step to the nearest flip-flop left: 28,722 um of steps
+       against 59,837 um along the rows and 21,456 um in C9's strips, with
+       125 steps between groups against C9's 4,502 (trial D11). Not yet in a
+       routed layout.
      - Load power on the 2.0 layout (recovery check)

@@ -718,9 +718,12 @@ The SI hold check of a scan flip-flop stays in ``func`` with ``scan_en`` at 0,
 so a chain step between two gated branches of the tree needs hold repair in
 both modes. Release 1.0 stitches each chain along a strip of the core, and
 5,708 of its hold cells served SI pins. Release 2.0 walks the flip-flops of
-one clock gate after another (the fabric's first), each group along the rows
-and the groups by their centres, and cuts the sequence into 16 equal chains,
-so that a step changes branch only where a group ends.
+one clock gate after another (the fabric's first, then the groups by their
+centres), and cuts the sequence into 16 equal chains, so that a step changes
+branch only where a group ends. Each group is walked from the flip-flop
+nearest the end of the one before, each step to the nearest flip-flop left.
+A walk along the rows crossed the die for each group that shares its area
+with others, and each chain net is also its flip-flop's functional output.
 
 Because one clock drives both trees in this mode, the bridge's crossings and
 the AHB outputs get hold checks that the functional mode does not have. The

@@ -71,8 +71,31 @@ proc serpentine {items band} {
   return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
 }
 
-# fabric groups first, then core groups, each walked by placement, and the sequence cut into
-# chains of equal length
+# flops of one group from the one nearest a point, each step to the nearest flop left; a walk
+# along the rows crossed the die for each group that shares an area with others
+proc nearest_walk {items x y} {
+  set walk {}
+  while {[llength $items]} {
+    set best 0
+    set distance Inf
+    set index 0
+    foreach item $items {
+      set d [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+      if {$d < $distance} {
+        set distance $d
+        set best $index
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lappend walk $item
+    lassign $item inst x y
+  }
+  return $walk
+}
+
+# fabric groups first, then core groups, and the sequence cut into chains of equal length
 proc group_chains {flops} {
   global scan
   set um [[ord::get_db_block] getDbUnitsPerMicron]
@@ -94,7 +117,13 @@ proc group_chains {flops} {
       lappend centres [list $key [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
     }
     foreach centre [serpentine $centres [expr {round($scan(group_band) * $um)}]] {
-      lappend sequence {*}[serpentine [dict get $groups [lindex $centre 0]] [expr {round($scan(flop_band) * $um)}]]
+      set members [dict get $groups [lindex $centre 0]]
+      if {[llength $sequence]} {
+        lassign [lindex $sequence end] inst x y
+      } else {
+        lassign [lindex [lsort -integer -index 1 $members] 0] inst x y
+      }
+      lappend sequence {*}[nearest_walk $members $x $y]
     }
   }
   puts "stitch: [dict size $groups] clock groups"

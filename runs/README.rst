@@ -215,5 +215,5 @@ Records
 * `ECO 1: ERROR on unmapped AHB offsets <eco1.rst>`_ (E1, E2, C8 with E3, and C9 with E4)
 * `Hold cells of release 1.0 by endpoint <hold_split_c7.rst>`_ (C9's layout)
 * `Post-route round on the changed nets alone <postroute_round.rst>`_ (P1, P2)
-* `Release 2.0 trials <release2_trials.rst>`_ (D1 to D6, D8 to D10)
+* `Release 2.0 trials <release2_trials.rst>`_ (D1 to D6, D8 to D11)
 * `Release 2.0's whole chain <release2_d7.rst>`_ (D7)

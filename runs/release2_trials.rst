@@ -177,3 +177,37 @@ placement estimate in place of the SPEF). D10 gave each spare clock gate at
 most 5 flip-flops (20 gates): the builder then put 79 delay buffers in the
 tree against 61, and the latest register arrived at 353.6 ps, so the gates
 stay at 10 flip-flops. D8 and D9 are not in the flow of D7.
+
+Chain steps
+-----------
+
+Run D7's routed database showed its SI nets twice as long as C9's (run record
+release2_d7). Trial D11 stitched D7's global placement again with each group
+walked from the flip-flop nearest the end of the group before, each step to
+the nearest flip-flop left, instead of along rows of 4.32 um. Step length is
+the Manhattan distance from each QN to the next SI, over the flip-flop to
+flip-flop steps of the stitched database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stitch
+     - Steps
+     - Between clock groups
+     - Step length (um)
+   * - C9, strips
+     - 8,220
+     - 4,502
+     - 21,456
+   * - D7, groups along rows
+     - 8,306
+     - 125
+     - 59,837
+   * - D11, groups by nearest flip-flop
+     - 8,306
+     - 125
+     - 28,722
+
+The stitch without a variant still writes C9's 3_2_stitch.odb byte for byte.
+D11's order is in the flow from the commit that records it; D7 predates it.
+

@@ -28,4 +28,3 @@ set spare(enable) register
 
 set scan(order) group
 set scan(group_band) 20.0
-set scan(flop_band) 4.32
