@@ -475,7 +475,8 @@ while it was built.
        and 68.4 ps on 2.0's tree stage, over 60 ps.
      - Moderate
      - BUFx12f branch buffers, with the first one at its tap (trial D9:
-       55.4 ps at worst at SS on placement parasitics); not yet in the flow.
+       55.4 ps at worst at SS on placement parasitics); in the flow after
+       run D7, not yet in a routed layout.
      - The clock-pin slew check at SS, TT and FF in both modes
    * - W8
      - Chains that walk one clock group after another cross the die for

@@ -436,7 +436,7 @@ puts [format "cts: %d loads moved ahead for setup, registers from %.1f to %.1f p
 
 # release 1.0 leaves the rest of this stage's tree work to the builder; variant settings add the
 # sram clock window and the fabric tree's delay
-if {[info exists cts(sram_window)] || [info exists cts(group_window)] || [info exists cts(fabric_cell)]} {
+if {[info exists cts(sram_window)] || [info exists cts(fabric_cell)]} {
   source flow/cts_windows.tcl
 }
 

@@ -33,11 +33,6 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-proc median {values} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
-
 # ungated nets of the core tree below the port, through buffers only; the sram branches are not
 # sources for one another
 proc ungated_nets {net} {
@@ -72,229 +67,6 @@ proc net_distance {net x y} {
     set nearest [expr {min($nearest, abs($px / $um - $x) + abs($py / $um - $y))}]
   }
   return $nearest
-}
-
-# clock buffers left without loads by a move
-proc prune_tree {} {
-  global block
-  set removed 0
-  while {1} {
-    set changed 0
-    foreach inst [$block getInsts] {
-      if {![regexp {^(clkbuf|delaybuf)} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
-      odb::dbInst_destroy $inst
-      if {$output ne "NULL"} {
-        odb::dbNet_destroy $output
-      }
-      incr removed
-      set changed 1
-    }
-    if {!$changed} break
-  }
-  return $removed
-}
-
-# group window: a clock gate of the core tree, or a leaf buffer of its ungated part, moves to the
-# ungated net within reach whose arrival leaves the most of the hold and setup of the paths that its
-# registers capture from and launch into other groups, ports and srams; moving a group earlier by
-# a ps gains a ps of hold on what it captures and loses one on what it launches
-if {[info exists cts(group_window)]} {
-  # worst slack of the paths to or from other groups; where every path returned stays inside the
-  # group, the last one bounds the rest
-  proc outside {paths side members} {
-    set worst ""
-    set last ""
-    foreach path $paths {
-      set slack [get_property $path slack]
-      set last $slack
-      set pin [get_property $path $side]
-      set inst [get_full_name [get_cells -quiet -of_objects $pin]]
-      if {$inst ne "" && [dict exists $members $inst]} continue
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-    if {$worst eq "" && [llength $paths] >= $::cts(group_paths)} {
-      return $last
-    }
-    return $worst
-  }
-
-  proc group_slacks {cells members} {
-    set count $::cts(group_paths)
-    set result {}
-    foreach {side direction delay scene} {startpoint to min fast startpoint to min slow startpoint to max slow \
-      endpoint from min fast endpoint from min slow endpoint from max slow} {
-      lappend result [outside [find_timing_paths -$direction $cells -path_delay $delay -scenes $scene \
-        -group_path_count $count -endpoint_path_count 1] $side $members]
-    }
-    return $result
-  }
-
-  proc group_score {slacks delta_fast delta_slow latest} {
-    global cts
-    set terms {}
-    foreach slack $slacks sign {1 1 -1 -1 -1 1} scene {fast slow slow fast slow slow} margin [list \
-      $cts(hold_margin) $cts(hold_margin) $cts(setup_margin) $cts(hold_margin) $cts(hold_margin) $cts(setup_margin)] {
-      if {$slack eq ""} continue
-      set delta [expr {$scene eq "fast" ? $delta_fast : $delta_slow}]
-      lappend terms [expr {$slack + $sign * $delta - $margin}]
-    }
-    lappend terms [expr {$cts(latency_limit) - ($latest - $delta_slow)}]
-    return [tcl::mathfunc::min {*}$terms]
-  }
-
-  # clock gates fed from the ungated tree, and leaf buffers of that tree, with their registers
-  proc group_units {} {
-    global block
-    set tree_nets [dict create]
-    foreach net [ungated_nets [[$block findBTerm clk] getNet]] {
-      dict set tree_nets [$net getName] 1
-    }
-    set units {}
-    foreach inst [$block getInsts] {
-      if {[string match ICG* [[$inst getMaster] getName]]} {
-        set input [$inst findITerm CLK]
-        set output [[$inst findITerm GCLK] getNet]
-      } elseif {[string match clkbuf_leaf_* [$inst getName]]} {
-        set input [$inst findITerm A]
-        set output [[$inst findITerm Y] getNet]
-      } else {
-        continue
-      }
-      set source [$input getNet]
-      if {$source eq "NULL" || $output eq "NULL" || ![dict exists $tree_nets [$source getName]]} continue
-      set sinks [sinks_below $output]
-      if {![llength $sinks]} continue
-      set cells [lmap pin $sinks {get_cells -of_objects [get_pins $pin]}]
-      set members [dict create]
-      foreach cell $cells {
-        dict set members [get_full_name $cell] 1
-      }
-      lappend units [list $inst $input $output $sinks $cells $members]
-    }
-    return $units
-  }
-
-  proc unit_score {unit} {
-    lassign $unit inst input output sinks cells members
-    set slacks [group_slacks $cells $members]
-    set latest [tcl::mathfunc::max {*}[lmap pin $sinks {scene_arrival [get_pins $pin] core_clk slow}]]
-    return [list [group_score $slacks 0.0 0.0 $latest] $slacks $latest]
-  }
-
-  # arrival at the pin of a net nearest to a point, so that the wire to that spot is counted
-  proc near_arrival {net x y scene} {
-    global um
-    set nearest ""
-    set distance 1e9
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found px py
-      set d [expr {abs($px / $um - $x) + abs($py / $um - $y)}]
-      if {$d < $distance} {
-        set distance $d
-        set nearest $iterm
-      }
-    }
-    set inst [$nearest getInst]
-    return [scene_arrival [get_pins [$inst getName]/[[$nearest getMTerm] getName]] core_clk $scene]
-  }
-
-  # moves go to nets of the lower tree, whose extra load shifts only the few registers below them,
-  # one move to a net and none between groups that share the paths behind a score in each pass; a
-  # move that left its group worse once timed again goes back
-  for {set pass 0} {$pass < $cts(group_passes)} {incr pass} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set units [group_units]
-    set candidates {}
-    foreach net [ungated_nets [[$block findBTerm clk] getNet]] {
-      if {[llength [sinks_below $net]] <= $cts(group_net_sinks)} {
-        lappend candidates $net
-      }
-    }
-    set owner [dict create]
-    foreach unit $units {
-      foreach name [dict keys [lindex $unit 5]] {
-        dict set owner $name [[lindex $unit 0] getName]
-      }
-    }
-    set scored {}
-    foreach unit $units {
-      lappend scored [list {*}[unit_score $unit] $unit]
-    }
-    set locked [dict create]
-    set taken [dict create]
-    set moves {}
-    foreach entry [lsort -real -index 0 $scored] {
-      lassign $entry score slacks latest unit
-      if {$score >= 0} break
-      lassign $unit inst input output sinks cells members
-      set name [$inst getName]
-      if {[dict exists $locked $name]} continue
-      set source [$input getNet]
-      set pin [get_pins $name/[[$input getMTerm] getName]]
-      set source_fast [scene_arrival $pin core_clk fast]
-      set source_slow [scene_arrival $pin core_clk slow]
-      lassign [center [$inst getBBox]] x y
-      set best ""
-      set best_score [expr {$score + $cts(group_gain)}]
-      foreach net $candidates {
-        if {$net eq $source || $net eq $output || [dict exists $taken [$net getName]]} continue
-        if {[net_distance $net $x $y] > $cts(group_reach)} continue
-        set fast [near_arrival $net $x $y fast]
-        set slow [near_arrival $net $x $y slow]
-        if {$fast eq "" || $slow eq ""} continue
-        set delta_fast [expr {$source_fast - $fast}]
-        set delta_slow [expr {$source_slow - $slow}]
-        if {abs($delta_fast) > $cts(group_step)} continue
-        set candidate [group_score $slacks $delta_fast $delta_slow $latest]
-        if {$candidate > $best_score} {
-          set best [list $net $delta_fast $delta_slow]
-          set best_score $candidate
-        }
-      }
-      if {$best eq ""} continue
-      lassign $best net delta_fast delta_slow
-      $input disconnect
-      $input connect $net
-      dict set taken [$net getName] 1
-      lappend moves [list $unit $source $score $best_score]
-      puts [format "cts: group window pass %d, %s from %s to %s, %.1f ps earlier at FF and %.1f at SS, least margin %.1f, %.1f expected" \
-        $pass $name [$source getName] [$net getName] $delta_fast $delta_slow $score $best_score]
-      dict set locked $name 1
-      foreach {direction side} {to startpoint from endpoint} {
-        foreach path [find_timing_paths -$direction $cells -path_delay min -group_path_count $cts(group_paths) -endpoint_path_count 1] {
-          set other [get_full_name [get_cells -quiet -of_objects [get_property $path $side]]]
-          if {[dict exists $owner $other]} {
-            dict set locked [dict get $owner $other] 1
-          }
-        }
-      }
-    }
-
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set reverted 0
-    foreach move $moves {
-      lassign $move unit source score expected
-      set after [lindex [unit_score $unit] 0]
-      set input [lindex $unit 1]
-      set verdict kept
-      if {$after < $score} {
-        $input disconnect
-        $input connect $source
-        incr reverted
-        set verdict "moved back"
-      }
-      puts [format "cts: group window pass %d, %s timed %.1f against %.1f before and %.1f expected, %s" \
-        $pass [[lindex $unit 0] getName] $after $score $expected $verdict]
-    }
-    puts "cts: group window pass $pass, [llength $moves] moves, $reverted moved back, [prune_tree] clock buffers left without loads removed"
-    if {[llength $moves] == $reverted} break
-  }
 }
 
 # sram window
@@ -364,11 +136,27 @@ if {[info exists cts(sram_window)]} {
       }
     }
     if {![llength $moves]} break
+    # the first branch buffer stands at the tapped net's pin nearest the sram, so that the tree above
+    # sees one buffer input and no long wire
     foreach move $moves {
       lassign $move first net
       set input [$first findITerm A]
       $input disconnect
+      lassign [center [$first getBBox]] x y
+      set nearest ""
+      set distance 1e9
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found px py
+        set d [expr {abs($px / $um - $x) + abs($py / $um - $y)}]
+        if {$d < $distance} {
+          set distance $d
+          set nearest [list $px $py]
+        }
+      }
       $input connect $net
+      if {$distance > $cts(sram_tap_reach)} {
+        $first setLocation {*}$nearest
+      }
     }
   }
 }

@@ -176,7 +176,8 @@ spare flip-flop at 55.4 ps, the latest register 340.3 ps and the core mean
 placement estimate in place of the SPEF). D10 gave each spare clock gate at
 most 5 flip-flops (20 gates): the builder then put 79 delay buffers in the
 tree against 61, and the latest register arrived at 353.6 ps, so the gates
-stay at 10 flip-flops. D8 and D9 are not in the flow of D7.
+stay at 10 flip-flops. D8 and D9 went into the flow after D7, with the
+group window's code taken out of the tree stage.
 
 Chain steps
 -----------

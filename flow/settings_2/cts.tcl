@@ -7,9 +7,12 @@ set cts(sram_window) 1
 set cts(sram_passes) 2
 set cts(sram_reach) 60.0
 set cts(sram_gain) 1.0
+set cts(sram_tap_reach) 10.0
 set cts(sram_in_hold) $cts(hold_margin)
 set cts(sram_out_hold) $cts(hold_margin)
 set cts(sram_in_setup) $cts(setup_margin)
+# T0 and T1 have two 25 fF clock pins on one branch, which a BUFx8 drove to 72 ps at SS
+set cts(sram_buffer) BUFx12f_ASAP7_75t_L
 
 # fabric tree delay, in HB4xp67 stages of about 55 ps at SS
 set cts(fabric_cell) HB4xp67_ASAP7_75t_L
@@ -19,5 +22,3 @@ set cts(fabric_offset) 0.0
 
 # hold is repaired at the fast corner alone, in the shift and fast stages
 set cts(tree_hold) 0
-
-set cts(latency_limit) 330.0

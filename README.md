@@ -84,12 +84,16 @@ Open for 2.0:
   half-perimeter), which are also functional nets, so load power may not
   fall as planned (doc/design_review.rst, W8).
 - The clock-pin slew check reads T0's and T1's clock pins at 72.2 ps at SS on
-  C9's layout and 68.4 ps on D7's tree stage, over 60 ps; trial D9's BUFx12f
-  branch buffers brought the worst to 55.4 ps and are not yet in the flow.
-- The latest registers after the tree stage are the spare flip-flops, at
+  C9's layout and 68.4 ps on D7's tree stage, over 60 ps. Trial D9's BUFx12f
+  branch buffers brought the worst to 55.4 ps; they are in the flow after D7
+  and not yet in a routed layout.
+- The latest registers after D7's tree stage are the spare flip-flops, at
   350.5 ps at SS on placement parasitics against 331.1 ps at that point of
-  C9; trial D8 took 6 ps off by placing each SRAM's first branch buffer at its
-  tap, and is not in the flow yet.
+  C9. Trials D8 and D9, which place each SRAM's first branch buffer at its
+  tap, took that to 340.3 ps; they are in the flow after D7.
+- D7's order of the chains within a group (along rows) is replaced in the
+  flow by a walk to the nearest flip-flop (trial D11, half the step length),
+  not yet in a routed layout.
 
 ## Release 1.0: targets and results
 
