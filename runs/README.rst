@@ -187,7 +187,7 @@ and the DRC count from detailed routing.
      - see release2_trials.rst
    * - D7 release 2.0's whole chain
      - 5252103 with eco/rtl.patch (flow of commit 5cd0887, round of a25084c)
-     - every stage to detailed route, then the post-route round (running at this commit)
+     - every stage to detailed route; the post-route round added 50 cells (39 for hold) and was routing the whole layout again at this commit
      - -12.8 after global route (global-route parasitics)
      - -46.9
      - +22.5 at SS and +8.1 at FF after global route; 1,722 hold cells
@@ -215,5 +215,5 @@ Records
 * `ECO 1: ERROR on unmapped AHB offsets <eco1.rst>`_ (E1, E2, C8 with E3, and C9 with E4)
 * `Hold cells of release 1.0 by endpoint <hold_split_c7.rst>`_ (C9's layout)
 * `Post-route round on the changed nets alone <postroute_round.rst>`_ (P1, P2)
-* `Release 2.0 trials <release2_trials.rst>`_ (D1 to D6, D8 to D11)
+* `Release 2.0 trials <release2_trials.rst>`_ (D1 to D6, D8 to D12)
 * `Release 2.0's whole chain <release2_d7.rst>`_ (D7)

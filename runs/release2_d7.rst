@@ -80,3 +80,23 @@ against 46,296 um on C9's, while that of every net grew from 382,432 to
 each group, where release 1.0's strips hopped between neighbours. Each of
 those nets is also the functional output net of its flip-flop, so the extra
 wire switches with the data in functional mode too.
+
+Post-route round
+----------------
+
+The round read the routed layout extracted in a session of its own:
+
+.. code-block:: text
+
+   worst slack max 6.4
+   tns max 0.0
+   hold slow: worst 13.5, tns 0.0, 0 endpoints
+   hold fast: worst 0.6, tns 0.0, 0 endpoints
+
+against +29.8 ps of setup and +0.4 ps of hold at FF before C9's round. D7's
+worst setup path runs from ``tags/l1_sel_w2_q`` to ``misses/entry[7].row[13]``:
+the L1 registers sit behind a delay buffer and are launched at 265.7 ps, and
+the miss entry's gate branch captures at 205.4 ps, so the path loses 60 ps
+to skew. The round inserted 11 slew buffers and 39 hold buffers (50 cells,
+101 nets changed) and then routes the whole layout again.
+

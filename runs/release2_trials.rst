@@ -212,3 +212,10 @@ flip-flop steps of the stitched database:
 The stitch without a variant still writes C9's 3_2_stitch.odb byte for byte.
 D11's order is in the flow from the commit that records it; D7 predates it.
 
+Trial D12 took the flow after D7 (D11's chain order, D8 and D9's SRAM
+branches) from D7's global placement through the hold stages: 1,740 cells in
+the shift stage and 84 in the functional one (656 and 378 endpoints before
+repair at FF and SS), setup +10.3 ps after the tree stage's repair, the
+latest register at 343.5 ps and the core mean at 309.4 ps at SS, and the
+worst clock pin at 55.4 ps at SS (placement parasitics).
+

@@ -79,7 +79,11 @@ Open for 2.0:
 - The post-route round still routes the whole layout again.
 - Run D7 (runs/release2_d7.rst) has routed the 2.0 layout with no router
   violation and 1,722 hold cells before the post-route round, against
-  10,625 in C9 at that point. Its chains by clock group doubled the length
+  10,625 in C9 at that point. Its round added 39 hold and 11 slew buffers and
+  was routing the whole layout again when this commit was made. Extracted
+  before the round, its setup was +6.4 ps at SS (C9: +29.8 ps): the path from
+  the L1 registers to a miss entry loses 60 ps to the skew between their
+  gated branches, so the 2.0 margin of +15 ps is at risk. Its chains by clock group doubled the length
   of the nets that drive SI pins (91,900 um against 46,296 um of
   half-perimeter), which are also functional nets, so load power may not
   fall as planned (doc/design_review.rst, W8).
