@@ -217,5 +217,8 @@ branches) from D7's global placement through the hold stages: 1,740 cells in
 the shift stage and 84 in the functional one (656 and 378 endpoints before
 repair at FF and SS), setup +10.3 ps after the tree stage's repair, the
 latest register at 343.5 ps and the core mean at 309.4 ps at SS, and the
-worst clock pin at 55.4 ps at SS (placement parasitics).
+worst clock pin at 55.4 ps at SS (placement parasitics). Its global route
+added 29 hold cells (1,853 in all) and ended at 553,196 um of global-route
+wire, against 580,647 um in D7 and 547,198 um in C9, with setup at -16.9 ps
+and hold at +25.0 and +8.0 ps at SS and FF on global-route parasitics.
 
