@@ -98,5 +98,95 @@ worst setup path runs from ``tags/l1_sel_w2_q`` to ``misses/entry[7].row[13]``:
 the L1 registers sit behind a delay buffer and are launched at 265.7 ps, and
 the miss entry's gate branch captures at 205.4 ps, so the path loses 60 ps
 to skew. The round inserted 11 slew buffers and 39 hold buffers (50 cells,
-101 nets changed) and then routes the whole layout again.
+101 nets changed) and routed the whole layout again in 6,691 s (15,351
+violations after the first pass, 0 after seven), against 5,718 s in C9.
+After the round and at the final stage, extracted:
+
+.. code-block:: text
+
+   worst slack max 11.8
+   tns max 0.0
+   hold slow: worst 24.9, tns 0.0, 0 endpoints
+   hold fast: worst 6.2, tns 0.0, 0 endpoints
+
+Own checks on the final layout
+------------------------------
+
+The checks ran by the make rules of the 2.0 build with the final database,
+netlist and SPEF held as they were (``make -o``), since the flow's stitch and
+tree scripts had changed after D7 began, and by scripts/hold_cells.tcl
+directly:
+
+.. code-block:: text
+
+   hold cells: pass, 1761 cells, limit 3000 cells
+   standard-cell area: pass, 7673.64354 um2, limit 7720 um2 (54096 cells, 684 spares left out)
+   load power: FAIL, 10.286 mW over the limit of 9.97 mW (standard cells at TT)
+   idle power: FAIL, 1.481 mW over the limit of 1.418 mW (standard cells at TT)
+   idle to load: pass, 14.40%, limit 15.0%
+   insertion delay core_clk SS: 8255 sinks, latest 315.5 ps at rows/group_a/write_phases[3].words[13]$_DFF_P_/CLK, ..., mean 288.6 ps, limit 330.0 ps
+   clock slew SS func: 8337 clock pins, worst 71.8 ps at tags/t0.memory/rclk, limit 60.0 ps
+   clock slew TT func: 8337 clock pins, worst 50.7 ps at tags/t0.memory/rclk, limit 60.0 ps
+   SCAN SHIFT PASS: 16 of 16 chains, 520 to 521 flops, 8323 scan flops, 1 lockups, pattern 585 bits
+   RESET X PASS: six control outputs known for 445.9 ns after the release (379 clk cycles), 0 unknown events
+   slvt share: pass, 0.0% of the cells are SLVT, limit 35.0%
+   check_spares: all checks passed
+
+At SS six clock pins were over 60 ps in both modes: T0's and T1's (71.8 and
+67.5 ps, one BUFx8 for two 25 fF pins) and two spare flip-flops (64.4 ps).
+The abstract LEF of D7 equals release 1.0's byte for byte.
+
+The power reports, against C9's (TT, gate-level activity of the bench's
+``workload`` and ``idle`` runs, extracted parasitics):
+
+.. code-block:: text
+
+   D7  load 10.286 mW (internal 5.681, switching 4.559, leakage 0.046, clock tree and gates 2.908)
+       idle  1.481 mW (internal 0.840, switching 0.589, leakage 0.052, clock tree and gates 1.216)
+   C9  load 10.279 mW (internal 5.833, switching 4.401, leakage 0.046, clock tree and gates 2.835)
+       idle  1.418 mW (internal 0.812, switching 0.554, leakage 0.052, clock tree and gates 1.158)
+
+Internal power fell with the hold cells, but switching rose by 0.158 mW,
+which the doubled chain nets explain in part, and the clock tree and gates
+drew 73 uW more at load and 58 uW more in idle. Where the tree's extra power
+goes (the SRAM branches' longer wires, the fabric delay stages, the spare
+gates and the enable register) was not measured.
+
+Hold cells by endpoint
+----------------------
+
+scripts/hold_cells.tcl on D7's final database, as on C9's (run record
+hold_split_c7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - C9
+     - D7
+   * - Scan inputs (SI)
+     - 5,708
+     - 129
+   * - SRAM inputs (H0 to H3, M0, T0, T1)
+     - 2,590
+     - 0
+   * - Gated core registers
+     - 903
+     - 773
+   * - Ungated core registers
+     - 22
+     - 1
+   * - Input ports
+     - 838
+     - 731
+   * - Crossings hclk to clk (shift)
+     - 430
+     - 127
+   * - AHB outputs (shift)
+     - 139
+     - 0
+   * - All
+     - 10,630
+     - 1,761
+
 

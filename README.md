@@ -62,42 +62,57 @@ The recovery targets are checked on the final layout by scripts/recovery.tcl
 (`make recovery`), and the spares by scripts/check_spares.tcl (`make
 check-spares`); each has fault entries in signoff/emb_slice_2.toml.
 
-| Figure | 1.0 (C7) | 2.0 target | 2.0 |
+Run D7 (runs/release2_d7.rst) is release 2.0's first whole chain, built by
+`make gds-2` in the development checkout with the flow of commit 5cd0887 and
+the post-route round of a25084c; its own checks ran on its final layout by
+the 2.0 make rules. The flow has changed since in three places that D7 does
+not have (trials D8, D9 and D11 in runs/release2_trials.rst).
+
+| Figure | 1.0 (C7) | 2.0 target | 2.0, run D7 |
 |---|---|---|---|
-| Hold cells, both modes | 10,630 | at most 3,000 | not yet measured on a final layout |
-| Standard-cell area without spares | 8,217.5 um2 | at most 7,720 um2 | not yet measured |
-| Load power at TT, bench `workload` | 10.279 mW | at most 9.97 mW | not yet measured |
-| Idle power at TT, bench `idle` | 1.418 mW | at most 1.418 mW and 15% of load | not yet measured |
+| Hold cells, both modes | 10,630 | at most 3,000 | 1,761 (met) |
+| Standard-cell area without spares | 8,217.5 um2 | at most 7,720 um2 | 7,673.6 um2 (met) |
+| Load power at TT, bench `workload` | 10.279 mW | at most 9.97 mW | 10.286 mW (missed) |
+| Idle power at TT, bench `idle` | 1.418 mW | at most 1.418 mW and 15% of load | 1.481 mW (missed), 14.40% of load |
+| Setup at SS in func | +31.6 ps | at least +15 ps | +11.8 ps (flow, extracted; missed) |
+| Hold at SS and FF | +25.2, +8.4 ps | at least +5 ps | +24.9, +6.2 ps (flow, extracted) |
+| Insertion delay at SS | 309.2 ps | at most 330 ps | 315.5 ps (met) |
+| Clock-pin slew, every corner and mode | 72.2 ps at SS (T0, same check) | at most 60 ps | 71.8 ps at SS at T0 (missed); 50.7 ps at TT, 39.7 ps at FF |
+| SLVT share | 0% | at most 35% | 0% (met) |
+| Scan | 16 chains | 16 balanced within one flop | 16 chains of 520 and 521, shifted intact (met) |
+| Four-state reset | passes | passes | passes |
+| Routing | clean | clean | 0 router violations after the post-route round |
+| Abstract LEF | | equal to 1.0's, or explained | equal byte for byte |
 
 Open for 2.0:
 
-- No 2.0 layout has been routed, extracted and signed off yet, so none of
-  the targets above or the mission's targets is met or missed on 2.0.
+- Load power, idle power, setup margin and clock-pin slew are missed on
+  D7 and stand in signoff/pending with their figures. Load power did not fall:
+  internal power fell with the hold cells, but switching rose by 0.158 mW and
+  the clock tree and gates drew 73 uW more at load and 58 uW more in idle.
+  D7's chains by clock group doubled the length of the nets that drive SI
+  pins (91,900 um against 46,296 um of half-perimeter), which are also
+  functional nets (doc/design_review.rst, W8); the flow now walks each group
+  to the nearest flip-flop (trial D11: half the step length, and 553,196 um
+  of global-route wire in trial D12 against D7's 580,647 um and C9's 547,198
+  um), not yet in a finished layout. Where the tree's extra power goes was
+  not measured.
+- D7's setup margin: the path from the L1 registers to a miss entry loses
+  60 ps to the skew between their gated branches (+6.4 ps before the
+  post-route round, +11.8 ps after it).
+- D7's clock pins over 60 ps at SS are T0's and T1's (71.8 and 67.5 ps) and
+  two spare flip-flops (64.4 ps). BUFx12f SRAM branches with the first
+  buffer at its tap (trials D8 and D9) are in the flow now; the spare gates'
+  subtrees are not yet changed.
+- The sign-off run of signoff/emb_slice_2.toml on D7 is recorded in
+  runs/release2_d7.rst as far as it went in this session.
 - The 1.0 chain has not been shown unchanged: the shared scripts changed, so
   every stage of 1.0 runs again, and a clean build of `make signoff-1.1` has
-  to repeat C7 and E4 byte for byte.
-- The post-route round still routes the whole layout again.
-- Run D7 (runs/release2_d7.rst) has routed the 2.0 layout with no router
-  violation and 1,722 hold cells before the post-route round, against
-  10,625 in C9 at that point. Its round added 39 hold and 11 slew buffers and
-  was routing the whole layout again when this commit was made. Extracted
-  before the round, its setup was +6.4 ps at SS (C9: +29.8 ps): the path from
-  the L1 registers to a miss entry loses 60 ps to the skew between their
-  gated branches, so the 2.0 margin of +15 ps is at risk. Its chains by clock group doubled the length
-  of the nets that drive SI pins (91,900 um against 46,296 um of
-  half-perimeter), which are also functional nets, so load power may not
-  fall as planned (doc/design_review.rst, W8).
-- The clock-pin slew check reads T0's and T1's clock pins at 72.2 ps at SS on
-  C9's layout and 68.4 ps on D7's tree stage, over 60 ps. Trial D9's BUFx12f
-  branch buffers brought the worst to 55.4 ps; they are in the flow after D7
-  and not yet in a routed layout.
-- The latest registers after D7's tree stage are the spare flip-flops, at
-  350.5 ps at SS on placement parasitics against 331.1 ps at that point of
-  C9. Trials D8 and D9, which place each SRAM's first branch buffer at its
-  tap, took that to 340.3 ps; they are in the flow after D7.
-- D7's order of the chains within a group (along rows) is replaced in the
-  flow by a walk to the nearest flip-flop (trial D11, half the step length),
-  not yet in a routed layout.
+  to repeat C7 and E4 byte for byte. The stitch stage without a variant
+  still writes C9's database byte for byte, and ECO 1's route stage ran with
+  the tried round scripts to E4's outputs byte for byte.
+- The post-route round still routes the whole layout again (6,691 s on D7).
+- `make signoff` has not yet run from a clean checkout.
 
 ## Release 1.0: targets and results
 
