@@ -187,13 +187,13 @@ and the DRC count from detailed routing.
      - see release2_trials.rst
    * - D7 release 2.0's whole chain
      - 5252103 with eco/rtl.patch (flow of commit 5cd0887, round of a25084c)
-     - every stage to detailed route; the post-route round added 50 cells (39 for hold) and was routing the whole layout again at this commit
-     - -12.8 after global route (global-route parasitics)
-     - -46.9
-     - +22.5 at SS and +8.1 at FF after global route; 1,722 hold cells
+     - every stage to GDS and the LEF; own checks on the final layout (recovery: hold cells and area met, load and idle power missed; clock-pin slew missed at SS; the rest pass)
+     - -12.8 after global route, +6.4 before and +11.8 after the post-route round (extracted)
+     - 0, 0 after the round
+     - +24.9 at SS and +6.2 at FF after the round; 1,761 hold cells
      - 0
-     - 15,440 after the first pass, 0 after four
-     - 21,148 with macros after global route
+     - 15,440 after the first pass, 0 after four; the round 15,351, 0 after seven
+     - 21,151 with macros; 7,673.6 without macros, taps and spares
      - see release2_d7.rst
 
 Cell counts include the seven macros at synthesis and exclude taps after
