@@ -189,4 +189,38 @@ hold_split_c7):
      - 10,630
      - 1,761
 
+Sign-off run
+------------
+
+``signoff run signoff/emb_slice_2.toml -j 5`` on D7's build (2,866 s, beside
+the own checks and CI) read:
+
+.. code-block:: text
+
+   SIGNOFF FAIL emb_slice_2 (not signed off): 26 passed; failed: equiv, rtl, faults, record; not applicable: frozen, antenna, rebuilt, levels
+
+Slack, corners, clocks, electrical, placement, routing, DRC, LVS, IR drop,
+power, gate-level simulation, bench, coverage, mutants and goals passed. The
+four that failed:
+
+.. code-block:: text
+
+   ERROR equiv        5 of 6 items passed, 742 s
+           error registers: 9 of 8254 registers' next states are undecided: spare_29_flop, spare_32_flop, spare_39_flop, spare_49_flop, spare_4_flop and 4 more
+   FAIL  rtl          5 of 6 items passed, 2644 s
+           fail registers: 244 of 8180 registers' next states differ from the RTL: misses.next_q[1][0], misses.next_q[1][1], misses.next_q[1][2], misses.next_q[1][3], misses.next_q[1][4] and 239 more
+           note: 40 registers of the final netlist have no partner: misses.next_q[0][10], misses.next_q[0][11], misses.next_q[0][6], misses.next_q[0][7], misses.next_q[0][8] and 35 more
+   ERROR faults       3 of 4 items passed, 187 s
+           error hold_cells: the command fails without the fault: recovery: FAIL
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for emb_slice_2: run once with --record, and commit it
+
+The spare flip-flops that equivalence left undecided, and the miss
+control's ``next_q`` registers that the RTL comparison matched to the wrong
+partners or to none, are not yet traced; the bench passed on the final
+netlist. The fault entry of the hold-cell figure judged every recovery
+figure and so failed on the clean layout, whose power misses its targets; it
+now judges the hold-cell figure alone (on D7's final database: pass, and
+4,762 cells with the fault's 3,001 added). Each of the four stands in
+signoff/pending.
 

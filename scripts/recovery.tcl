@@ -9,6 +9,8 @@ set area_limit [setting RECOVERY_AREA_MAX 7720]
 set load_limit [setting RECOVERY_LOAD_MAX 9.97]
 set idle_limit [setting RECOVERY_IDLE_MAX 1.418]
 set ratio_limit [setting RECOVERY_RATIO_MAX 15.0]
+# a fault entry judges the one figure that its fault breaks
+set judged [setting RECOVERY_FIGURES "hold area load idle ratio"]
 
 set lines {}
 proc fail {message} {
@@ -86,9 +88,11 @@ if {$cells == 0} {
 
 set ratio [expr {100.0 * $power_mw(idle) / $power_mw(load)}]
 set failed 0
-proc figure {label value limit unit detail} {
-  global lines failed
-  if {$value <= $limit} {
+proc figure {key label value limit unit detail} {
+  global lines failed judged
+  if {$key ni $judged} {
+    lappend lines [string trimright "$label: not judged, $value$unit, limit $limit$unit $detail"]
+  } elseif {$value <= $limit} {
     lappend lines [string trimright "$label: pass, $value$unit, limit $limit$unit $detail"]
   } else {
     lappend lines [string trimright "$label: FAIL, $value$unit over the limit of $limit$unit $detail"]
@@ -96,11 +100,11 @@ proc figure {label value limit unit detail} {
   }
 }
 lappend lines "recovery figures of $database and $power"
-figure "hold cells" $hold $hold_limit " cells" ""
-figure "standard-cell area" [format %.5f $area] $area_limit " um2" "($cells cells, $spares spares left out)"
-figure "load power" [format %.3f $power_mw(load)] $load_limit " mW" "(standard cells at TT)"
-figure "idle power" [format %.3f $power_mw(idle)] $idle_limit " mW" "(standard cells at TT)"
-figure "idle to load" [format %.2f $ratio] $ratio_limit % ""
+figure hold "hold cells" $hold $hold_limit " cells" ""
+figure area "standard-cell area" [format %.5f $area] $area_limit " um2" "($cells cells, $spares spares left out)"
+figure load "load power" [format %.3f $power_mw(load)] $load_limit " mW" "(standard cells at TT)"
+figure idle "idle power" [format %.3f $power_mw(idle)] $idle_limit " mW" "(standard cells at TT)"
+figure ratio "idle to load" [format %.2f $ratio] $ratio_limit % ""
 lappend lines "recovery: [expr {$failed ? "FAIL" : "pass"}]"
 
 foreach line $lines {

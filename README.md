@@ -104,8 +104,14 @@ Open for 2.0:
   two spare flip-flops (64.4 ps). BUFx12f SRAM branches with the first
   buffer at its tap (trials D8 and D9) are in the flow now; the spare gates'
   subtrees are not yet changed.
-- The sign-off run of signoff/emb_slice_2.toml on D7 is recorded in
-  runs/release2_d7.rst as far as it went in this session.
+- The sign-off run of signoff/emb_slice_2.toml on D7 read `SIGNOFF FAIL
+  emb_slice_2: 26 passed; failed: equiv, rtl, faults, record`
+  (runs/release2_d7.rst). Equivalence left nine spare flip-flops undecided,
+  the RTL comparison found 244 registers of the miss control's `next_q`
+  differing and 40 without a partner (the bench passed on the final
+  netlist), the hold-cell fault entry failed on the clean layout's power
+  misses (it now judges the hold figure alone), and runs/signoff.csv has no
+  row for 2.0 yet. Each stands in signoff/pending.
 - The 1.0 chain has not been shown unchanged: the shared scripts changed, so
   every stage of 1.0 runs again, and a clean build of `make signoff-1.1` has
   to repeat C7 and E4 byte for byte. The stitch stage without a variant
