@@ -199,6 +199,11 @@ the own checks and CI) read:
 
    SIGNOFF FAIL emb_slice_2 (not signed off): 26 passed; failed: equiv, rtl, faults, record; not applicable: frozen, antenna, rebuilt, levels
 
+Its figures: setup +11.8 ps at SS in func; hold +15.6, +8.3 and +1.4 ps at
+SS, TT and FF in func and +1.6, +2.1 and +1.4 ps in shift; clock-pin slew at
+TT 44.4 ps; IR drop 2.90% (20.3 mV); cell area 7,755.5 um2 with the spares,
+54,780 placed cells. Hold is met, but under the +5 ps margin, where the
+post-route round, with both corners in one session, read +6.2 ps at FF.
 Slack, corners, clocks, electrical, placement, routing, DRC, LVS, IR drop,
 power, gate-level simulation, bench, coverage, mutants and goals passed. The
 four that failed:

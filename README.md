@@ -74,8 +74,8 @@ not have (trials D8, D9 and D11 in runs/release2_trials.rst).
 | Standard-cell area without spares | 8,217.5 um2 | at most 7,720 um2 | 7,673.6 um2 (met) |
 | Load power at TT, bench `workload` | 10.279 mW | at most 9.97 mW | 10.286 mW (missed) |
 | Idle power at TT, bench `idle` | 1.418 mW | at most 1.418 mW and 15% of load | 1.481 mW (missed), 14.40% of load |
-| Setup at SS in func | +31.6 ps | at least +15 ps | +11.8 ps (flow, extracted; missed) |
-| Hold at SS and FF | +25.2, +8.4 ps | at least +5 ps | +24.9, +6.2 ps (flow, extracted) |
+| Setup at SS in func | +31.6 ps | at least +15 ps | +11.8 ps at sign-off (missed) |
+| Hold at SS and FF, both modes | +25.2, +8.4 ps | at least +5 ps | func +15.6 and +1.4 ps, shift +1.6 and +1.4 ps at sign-off (met at 0, margin missed); the flow read +24.9 and +6.2 ps in func |
 | Insertion delay at SS | 309.2 ps | at most 330 ps | 315.5 ps (met) |
 | Clock-pin slew, every corner and mode | 72.2 ps at SS (T0, same check) | at most 60 ps | 71.8 ps at SS at T0 (missed); 50.7 ps at TT, 39.7 ps at FF |
 | SLVT share | 0% | at most 35% | 0% (met) |
@@ -86,8 +86,10 @@ not have (trials D8, D9 and D11 in runs/release2_trials.rst).
 
 Open for 2.0:
 
-- Load power, idle power, setup margin and clock-pin slew are missed on
-  D7 and stand in signoff/pending with their figures. Load power did not fall:
+- Load power, idle power, the setup and hold margins and clock-pin slew are
+  missed on D7 and stand in signoff/pending with their figures. Sign-off
+  read hold at +1.4 ps at FF in both modes where the post-route round, with
+  both corners in one session, read +6.2 ps. Load power did not fall:
   internal power fell with the hold cells, but switching rose by 0.158 mW and
   the clock tree and gates drew 73 uW more at load and 58 uW more in idle.
   D7's chains by clock group doubled the length of the nets that drive SI
