@@ -16,7 +16,33 @@ set ::env(EXTRACT_DB) $build/$eco(input)
 set ::env(EXTRACT_SPEF) $spef
 exec openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
 
-read_db $build/$eco(input)
+# a variant may repair hold first in sessions of one mode at one corner alone (flow/eco_hold.tcl), each
+# on these parasitics and each routing its changes globally; this session then repairs slew, setup
+# and what hold is left with both corners
+set input $build/$eco(input)
+set hold_changed 0
+if {[info exists eco(hold_sessions)]} {
+  set index 0
+  foreach {mode corner} $eco(hold_sessions) {
+    set output $build/[file rootname $eco(output)]_hold_$index.odb
+    set counts $build/[file rootname $eco(output)]_hold_$index.txt
+    set ::env(ECO_HOLD_MODE) $mode
+    set ::env(ECO_HOLD_CORNER) $corner
+    set ::env(ECO_HOLD_INPUT) $input
+    set ::env(ECO_HOLD_OUTPUT) $output
+    set ::env(ECO_HOLD_SPEF) $spef
+    set ::env(ECO_HOLD_COUNTS) $counts
+    exec openroad -no_init -no_splash -exit flow/eco_hold.tcl >@ stdout 2>@ stderr
+    set file [open $counts]
+    lassign [gets $file] added resized changed
+    close $file
+    incr hold_changed $changed
+    set input $output
+    incr index
+  }
+}
+
+read_db $input
 set ::clock_tree_built 1
 read_timing
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
@@ -26,23 +52,7 @@ foreach corner [dict keys $corners] {
 }
 report_stage eco_before
 
-# pins, masters and places behind each net, to find the nets that the repair touches
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    set list {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend list [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend list [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $list]
-  }
-  return $pins
-}
+source flow/eco_nets.tcl
 set before [net_pins $block]
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -96,7 +106,7 @@ puts "eco: $added cells added, $resized resized, $rerouted nets changed"
 # cannot mend (with the changed nets alone unrouted: 564 and then 449 violations in two passes of ten
 # minutes), so once anything changed every signal wire is removed and the whole layout is routed again
 # from the updated guides
-if {$rerouted > 0} {
+if {$rerouted > 0 || $hold_changed > 0} {
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -133,7 +133,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.hash
 
 # the post-route ECO round repairs the last slew, setup and hold misses on the extracted layout and
 # routes only the nets that it changed
-$(FLOW_BUILD)/5_3_eco.hash: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/extract.tcl $(FLOW_SETTINGS)/eco.tcl $(call flow_variant,eco) $(FLOW_SETTINGS)/drt.tcl $(call flow_variant,drt) $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SETTINGS)/synth.tcl $(call flow_variant,synth) $(FLOW_SETTINGS)/place.tcl $(call flow_variant,place) $(FLOW_SDC) flow_force
+$(FLOW_BUILD)/5_3_eco.hash: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_hold.tcl flow/eco_nets.tcl flow/extract.tcl $(FLOW_SETTINGS)/eco.tcl $(call flow_variant,eco) $(FLOW_SETTINGS)/drt.tcl $(call flow_variant,drt) $(FLOW_COMMON) $(FLOW_LATE) $(FLOW_SETTINGS)/synth.tcl $(call flow_variant,synth) $(FLOW_SETTINGS)/place.tcl $(call flow_variant,place) $(FLOW_SDC) flow_force
 	$(call flow_stamp)
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.hash
 	$(call flow_run,$(OPENROAD),flow/eco.tcl,$(FLOW_BUILD)/5_3_eco.log)

@@ -100,8 +100,14 @@ proc group_chains {flops} {
   global scan
   set um [[ord::get_db_block] getDbUnitsPerMicron]
   set groups [dict create]
+  set tails [dict create]
   foreach flop $flops {
-    dict lappend groups [list [lindex $flop 3] [clock_group [lindex $flop 0]]] $flop
+    set key [list [lindex $flop 3] [clock_group [lindex $flop 0]]]
+    if {[info exists scan(spare_tails)] && $scan(spare_tails) && [string match $scan(spare_gates) [lindex $key 1]]} {
+      dict lappend tails $key $flop
+    } else {
+      dict lappend groups $key $flop
+    }
   }
   set sequence {}
   foreach domain {hclk clk} {
@@ -127,15 +133,90 @@ proc group_chains {flops} {
     }
   }
   puts "stitch: [dict size $groups] clock groups"
-  set total [llength $sequence]
+  set spares 0
+  dict for {key members} $tails {
+    incr spares [llength $members]
+  }
+  set total [expr {[llength $sequence] + $spares}]
+  set lengths {}
+  for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+    lappend lengths [expr {$total / $scan(chains) + ($chain < $total % $scan(chains) ? 1 : 0)}]
+  }
+  set assigned [tail_chains $sequence $lengths $tails]
   set chains {}
   set start 0
   for {set chain 0} {$chain < $scan(chains)} {incr chain} {
-    set length [expr {$total / $scan(chains) + ($chain < $total % $scan(chains) ? 1 : 0)}]
-    lappend chains [chain_end [lrange $sequence $start [expr {$start + $length - 1}]]]
+    set tail {}
+    if {[dict exists $assigned $chain]} {
+      set tail [dict get $tails [dict get $assigned $chain]]
+    }
+    set length [expr {[lindex $lengths $chain] - [llength $tail]}]
+    set order [chain_end [lrange $sequence $start [expr {$start + $length - 1}]]]
     incr start $length
+    if {[llength $tail]} {
+      lassign [lindex $order end] inst x y
+      lappend order {*}[nearest_walk $tail $x $y]
+    }
+    lappend chains $order
+  }
+  if {[dict size $tails]} {
+    puts "stitch: [dict size $tails] spare groups of $spares flops end [dict size $assigned] chains"
   }
   return $chains
+}
+
+# scan(spare_tails): each spare gate's flops close a chain, so that no spare flop
+# drives a functional flop's scan input; with spare flops inside the chains (run D7), equivalence
+# left the next state of each spare flop that fed a functional flop undecided. Each group goes to
+# the chain whose end lies nearest its centre, and the chains' functional parts shorten to keep
+# every chain's length; the ends move with the lengths, so the choice is made again twice.
+proc tail_chains {sequence lengths tails} {
+  global scan
+  if {[dict size $tails] > $scan(chains)} {
+    error "stitch: [dict size $tails] spare groups for $scan(chains) chains"
+  }
+  set centres [dict create]
+  dict for {key members} $tails {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      incr sum_x [lindex $flop 1]
+      incr sum_y [lindex $flop 2]
+    }
+    dict set centres $key [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+  set assigned [dict create]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    # ends of the functional parts with the present choice
+    set ends {}
+    set start 0
+    for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+      set length [lindex $lengths $chain]
+      if {[dict exists $assigned $chain]} {
+        incr length -[llength [dict get $tails [dict get $assigned $chain]]]
+      }
+      incr start $length
+      # before the first choice the lengths run past the sequence's end by the spares' count
+      lappend ends [lrange [lindex $sequence [expr {min($start, [llength $sequence]) - 1}]] 1 2]
+    }
+    set pairs {}
+    dict for {key centre} $centres {
+      lassign $centre cx cy
+      for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+        lassign [lindex $ends $chain] ex ey
+        lappend pairs [list [expr {abs($ex - $cx) + abs($ey - $cy)}] $chain $key]
+      }
+    }
+    set assigned [dict create]
+    set taken [dict create]
+    foreach pair [lsort -integer -index 0 $pairs] {
+      lassign $pair distance chain key
+      if {[dict exists $assigned $chain] || [dict exists $taken $key]} continue
+      dict set assigned $chain $key
+      dict set taken $key $chain
+    }
+  }
+  return $assigned
 }
 
 # scan flops by domain

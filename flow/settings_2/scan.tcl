@@ -28,3 +28,7 @@ set spare(enable) register
 
 set scan(order) group
 set scan(group_band) 20.0
+
+# each spare gate's flops end a chain, so that no spare flop drives a functional flop's scan input
+set scan(spare_tails) 1
+set scan(spare_gates) spare_gate_*
