@@ -482,10 +482,22 @@ run_check flops {
     set net [$in getNet]
     set length 0
     set last ""
+    set spare_seen ""
+    set reported 0
     for {set step 0} {$step < 100000} {incr step} {
       lassign [chain_step $net $out] next ended
       if {$ended || $next eq ""} break
       set inst [$next getInst]
+      # with scan(spare_tails), the spare flops end their chain: a spare flop that drives a
+      # functional scan input leaves that flop's next state undecided in equivalence
+      set is_spare_flop [expr {[lsearch -exact $flops $inst] >= 0}]
+      if {$spare_seen ne "" && !$is_spare_flop && !$reported && [info exists scan(spare_tails)] && $scan(spare_tails)} {
+        lappend problems "chain $chain passes from the spare flop $spare_seen to [$inst getName]"
+        set reported 1
+      }
+      if {$is_spare_flop} {
+        set spare_seen [$inst getName]
+      }
       if {[[$inst getMaster] getName] eq $scan(lockup)} {
         set net [[$inst findITerm Q] getNet]
         continue

@@ -122,6 +122,14 @@ command = "env FLOW_VARIANT=2 SPARE_DB=build/flow2/6_final.odb openroad -no_init
 says = "FAIL: clock_gates: spare_gate_0 has its functional enable on spare_gate_0_tie_high/H"
 needs = ["build/flow2/6_final.odb"]
 
+# a spare flop that drives a functional flop's scan input
+[[fault]]
+name = "spare_in_chain"
+build = "openroad -no_init -no_splash -exit tests/faults/spare_in_chain.tcl"
+command = "env FLOW_VARIANT=2 SPARE_DB=build/flow2/6_final.odb openroad -no_init -no_splash -exit scripts/check_spares.tcl"
+says = "passes from the spare flop"
+needs = ["build/flow2/6_final.odb"]
+
 [[fault]]
 name = "spare_input_open"
 build = "openroad -no_init -no_splash -exit tests/faults/spare_input_open.tcl"
