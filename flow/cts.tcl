@@ -22,10 +22,16 @@ puts "cts: [llength $sram_pins] sram clock pins taken off the tree"
 
 # long tree wires get the tree's own buffers, since the resizer's wire repair put BUFx2 and BUFx4f cells
 # into the tree and added about 150 ps of insertion delay
+# cts(dummy_load) 0: the builder adds no dummy load cells to even out its leaf clusters (run D7: 521
+# such cells drew 159 uW at full load and 30 uW in idle, and the trims below balance the leaves again)
+set tree_args {}
+if {[info exists cts(dummy_load)] && !$cts(dummy_load)} {
+  lappend tree_args -dont_use_dummy_load
+}
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
   -distance_between_buffers $cts(buffer_distance) \
   -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
-  -sink_clustering_max_diameter $cts(cluster_diameter)
+  -sink_clustering_max_diameter $cts(cluster_diameter) {*}$tree_args
 report_cts -out_file $reports/cts_tree.txt
 
 # driver pin and register clock pins of a clock net, clock gates aside
