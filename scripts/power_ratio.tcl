@@ -191,6 +191,56 @@ proc annotated_share {} {
   return [list $annotated [expr {$annotated + $missing}]]
 }
 
+
+# POWER_SPLIT=1: each activity's standard-cell power by cell class as well, into power_split.txt; the
+# classes follow the flow's instance names (tree buffers by prefix, hold cells, spares) and masters
+set split [setting POWER_SPLIT 0]
+proc cell_class {name master} {
+  set leaf [regsub {^.*/} $name ""]
+  foreach {pattern class} {spare_gate_* spare_gate spare_enable* spare_enable spare_*_flop spare_flop spare_* spare_logic} {
+    if {[string match $pattern $leaf]} {
+      return $class
+    }
+  }
+  if {[string match ICG* $master]} {
+    return clock_gate
+  }
+  if {[regexp {^(SDF|DFF)} $master]} {
+    return register
+  }
+  if {[regexp {^(DLL|DHL)} $master]} {
+    return latch
+  }
+  foreach {pattern class} {hold* hold clkload* tree_dummy_load delaybuf_* tree_delay clkbuf_sram_* tree_sram
+    clkbuf_reach_* tree_reach clkbuf_leaf_* tree_leaf fabric_delay_* tree_fabric clkbuf_* tree_upper} {
+    if {[string match $pattern $leaf]} {
+      return $class
+    }
+  }
+  return logic
+}
+proc power_split {activity channel} {
+  set sums [dict create]
+  foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {$master in $::macro_masters} continue
+    set class [cell_class [get_full_name $cell] $master]
+    set power [lrange [sta::instance_power $cell [sta::cmd_scene]] 0 3]
+    if {![dict exists $sums $class]} {
+      dict set sums $class [list 0 0.0 0.0 0.0 0.0]
+    }
+    dict set sums $class [list [expr {[lindex [dict get $sums $class] 0] + 1}] \
+      {*}[lmap sum [lrange [dict get $sums $class] 1 end] part $power {expr {$sum + $part}}]]
+  }
+  foreach class [lsort [dict keys $sums]] {
+    lassign [dict get $sums $class] count internal switching leakage total
+    puts $channel [format "%-4s %-16s %6d cells %8.1f uW (internal %7.1f, switching %7.1f, leakage %6.1f)" \
+      $activity $class $count [expr {$total * 1e6}] [expr {$internal * 1e6}] [expr {$switching * 1e6}] [expr {$leakage * 1e6}]]
+  }
+}
+if {$split} {
+  set split_channel [open $reports/power_split.txt w]
+}
 set lines {}
 set failures {}
 set results [dict create]
@@ -229,6 +279,9 @@ foreach activity {load idle} {
   dict set results $activity [expr {$total * 1e3}]
   set clock_mw [expr {[lindex $design 15] * 1e3}]
   set macro_mw [expr {([lindex $design 3] - $total) * 1e3}]
+  if {$split} {
+    power_split $activity $split_channel
+  }
   lappend lines [format "%-4s %8.3f mW standard cells (internal %.3f, switching %.3f, leakage %.3f, clock tree and gates %.3f), %d macros %.3f mW left out" \
     $activity [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] $clock_mw [llength $macro_cells] $macro_mw]
   lappend lines [format "     %s, %.1f to %.1f ns, scope %s, %d of %d pins annotated (%.1f%%)" \
@@ -238,6 +291,9 @@ foreach activity {load idle} {
   }
 }
 
+if {$split} {
+  close $split_channel
+}
 set ratio [expr {100.0 * [dict get $results idle] / [dict get $results load]}]
 lappend lines [format "idle to load %.2f%%, limit %.1f%%" $ratio $limit]
 if {$ratio > $limit} {
