@@ -22,6 +22,3 @@ set cts(fabric_offset) 0.0
 
 # hold is repaired at the fast corner alone, in the shift and fast stages
 set cts(tree_hold) 0
-
-# no dummy load cells in the tree (run D7: 521 of them, 159 uW at full load and 30 uW in idle)
-set cts(dummy_load) 0

@@ -18,10 +18,10 @@ set spare(tie_low) TIELOx1_ASAP7_75t_L
 set spare(tie_high) TIEHIx1_ASAP7_75t_L
 set spare(clock) clk
 
-# every spare gate toggles its clock pin in idle, and the ungated tree must reach it: on run D7 the nine
-# gates of ten flops each brought three more leaf buffers, whose nets drew 30 uW more in idle than
-# C9's, so one gate serves up to 28 flops (four gates of 20 and 21 on the tile grid)
-set spare(gate_flops) 28
+# every spare gate toggles its clock pin in idle, so one gate serves up to this many flops; gates of 28
+# (four tiles of 20 and 21 flops, trial D13) put the latest spare flop at 365.1 ps at SS in the tree
+# stage, over the 330 ps margin of the insertion delay
+set spare(gate_flops) 10
 
 # the gates' enable comes from a scan flop that holds a tie-high, because the timer takes a tie-low
 # there for a constant, even with the test enable high, and stops the clock at the gate; the spare
