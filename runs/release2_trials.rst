@@ -222,3 +222,33 @@ added 29 hold cells (1,853 in all) and ended at 553,196 um of global-route
 wire, against 580,647 um in D7 and 547,198 um in C9, with setup at -16.9 ps
 and hold at +25.0 and +8.0 ps at SS and FF on global-route parasitics.
 
+
+Dummy loads and larger spare gates
+----------------------------------
+
+The power split of D7 against C9 (run record "Power of run D7 by cell class")
+gave two clock-power items: the tree builder's dummy loads (521 cells, 158.8
+uW at full load, 30.2 uW in idle) and the ungated tree's leaf buffers, which
+reach the nine spare gates and drew 29.9 uW more in idle than C9's. Trial D13
+was the start of a whole 2.0 chain from a clean checkout with both changed:
+``cts(dummy_load) 0`` (``-dont_use_dummy_load``) and spare gates of up to 28
+flops (four gates of 20 and 21 flops on the tile grid, 674 spare cells). The
+tree stage gave, against D12 on the same flow otherwise:
+
+.. code-block:: text
+
+   D12  before the trim, registers from 264.5 to 351.6 ps, 61 delay buffers
+        trim pass 0, registers from 270.6 to 340.3 ps
+        hold slow: worst -28.0, tns -5884.3, 377 endpoints
+        hold fast: worst -24.7, tns -6651.4, 643 endpoints
+   D13  before the trim, registers from 245.0 to 384.4 ps, 67 delay buffers
+        trim pass 0, registers from 274.0 to 366.7 ps
+        network latency spare_33_flop/CLK 365.1 (latest at SS)
+        hold slow: worst -41.4, tns -8806.5, 544 endpoints
+        hold fast: worst -37.6, tns -13557.1, 903 endpoints
+
+The larger spare subtrees put the latest spare flip-flop 35 ps over the
+330 ps margin of the insertion delay, as the bands of W3 in the design review
+did, and the wider spread of leaf arrivals gave 260 more hold endpoints at
+FF (the stream and fill inputs first). The run was stopped after the tree
+stage and both settings were taken back; the two changes were not separated.
