@@ -347,7 +347,7 @@ the hold repair of release 1.0 at its causes and carries spare cells. Its plan
 was reviewed by a reviewer who had no part in it, with the requirements and
 the project, against the budgets and at mode changes. V1 to V5 are that
 review's findings, each checked against the files that it cites, and the plan
-was changed as stated. W1 to W6 are the hazards of the change itself, found
+was changed as stated. W1 to W8 are the hazards of the change itself, found
 while it was built.
 
 .. list-table::
@@ -443,12 +443,19 @@ while it was built.
      - The insertion-delay check on the 2.0 layout
    * - W4
      - Spare cells add flip-flops and gates that the 2.0 synthesis does not
-       have, and the spare flip-flops sit on the chains.
-     - Moderate
-     - Spare outputs are open, their flip-flops never clock in functional
-       mode, and sign-off's equivalence check proves the 2.0 netlist against
-       2.0's synthesis with scan held off.
-     - Sign-off's equivalence check on the 2.0 layout
+       have, and the spare flip-flops sit on the chains. On run D7 a spare
+       flip-flop at the end of each of nine spare groups drove a functional
+       flip-flop's scan input; equivalence left those nine undecided, and the
+       comparison with the RTL reported 244 registers differing and 40
+       without a partner, though both compare with ``scan_en`` at 0.
+     - Serious
+     - Spare outputs are open and their flip-flops never clock in functional
+       mode. The spare groups end the chains, so that no spare flip-flop
+       drives a functional scan input; on D7's final netlist with those links
+       cut, equivalence and the RTL comparison both passed (run record
+       "Spare flip-flops against equivalence").
+     - Sign-off's equiv and rtl checks on the 2.0 layout, and the spare
+       check's chain rule (fault entry ``spare_in_chain``)
    * - W5
      - Release 2.0 changes scripts that release 1.0 shares: the settings
        overlay, the stitch stage's chain order, the tree stage's hooks and

@@ -1007,11 +1007,11 @@ gate, which that list keeps from synthesis alone.
      - 1
      - Tie of every input in the cluster
 
-Three spare clock gates (ICGx1) clock the spare flip-flops, each with a
+Nine spare clock gates (ICGx1) clock the spare flip-flops, each with a
 TIEHIx1 beside it, and one more SDFHx1 with a TIEHIx1 on its data input
 drives their enables. On the placed layout of release 2.0 the stage made 83
-clusters and 672 spare cells (498 gates, 87 tie cells, 84 flip-flops and 3
-clock gates), 1.3% of the 51,030 placed cells.
+clusters and 684 spare cells (498 gates, 93 tie cells, 84 flip-flops and 9
+clock gates), 1.34% of the cells placed at that stage (1.25% of the 54,780 cells of run D7's final layout).
 
 Places
 ~~~~~~
@@ -1067,11 +1067,19 @@ flip-flop unconstrained in both modes. The register's output is no constant to
 the timer, so the spare flip-flops and their chain steps are timed like any
 other gated register.
 
-The stitch stage collects the spare flip-flops with every other scan
-flip-flop, so the 16 chains stay balanced within one flip-flop (520 and 521
-on the test run). They are on the core tree and are never a synchronizer
-stage, so the lockup and chain-end rules of scan shift hold as before. Where
-the chain order makes a long step into or out of a spare flip-flop, the
+Each spare gate's flip-flops end a chain: the group follows the functional
+part of the chain whose end lies nearest the group's centre, walked from the
+flip-flop nearest that end, and the functional parts are shortened so that
+the 16 chains stay balanced within one flip-flop (520 and 521 on the test
+run, nine chains ending in a spare group). No spare flip-flop therefore
+drives a functional flip-flop's scan input. With spare flip-flops inside the
+chains, the equivalence checks, which hold ``scan_en`` at 0, left the next
+state of each spare flip-flop that drove a functional scan input undecided,
+and the comparison with the RTL then paired registers wrongly around it; the
+spare check fails a chain that passes from a spare flip-flop to any other
+register. The spare flip-flops are on the core tree and are never a
+synchronizer stage, so the lockup and chain-end rules of scan shift hold as
+before. Where the chain order makes a long step into a spare group, the
 placement repair may buffer that chain net as it does for other long steps.
 
 Names

@@ -146,20 +146,44 @@ foreach net [$block getNets] {
     }
   }
   if {![llength $far] || [llength $far] == [llength $sinks]} continue
-  lassign [pin_centre $far] x y
-  set buffer [odb::dbInst_create $block $reach_buffer clkbuf_reach_$reached]
-  set output [odb::dbNet_create $block clknet_reach_$reached]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $output
+  # cts(reach_cluster): far registers more than this apart get buffers of their own (run D7: one BUFx4
+  # between two spare flops 80 um apart gave them 64.4 ps of clock slew at SS)
+  set groups [list $far]
+  if {[info exists cts(reach_cluster)]} {
+    set groups {}
+    set left $far
+    while {[llength $left]} {
+      lassign [[lindex $left 0] getAvgXY] found sx sy
+      set group {}
+      set rest {}
+      foreach iterm $left {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $sx) + abs($y - $sy) <= $cts(reach_cluster) * $um} {
+          lappend group $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      lappend groups $group
+      set left $rest
+    }
   }
-  incr reached
-  incr reach_sinks [llength $far]
+  foreach group $groups {
+    lassign [pin_centre $group] x y
+    set buffer [odb::dbInst_create $block $reach_buffer clkbuf_reach_$reached]
+    set output [odb::dbNet_create $block clknet_reach_$reached]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr reached
+    incr reach_sinks [llength $group]
+  }
 }
 puts "cts: $reach_sinks registers beyond $cts(leaf_reach) um of their leaf buffer moved to $reached buffers of their own"
 

@@ -22,3 +22,6 @@ set cts(fabric_offset) 0.0
 
 # hold is repaired at the fast corner alone, in the shift and fast stages
 set cts(tree_hold) 0
+
+# far registers of one leaf more than 15 um apart get reach buffers of their own
+set cts(reach_cluster) 15.0
