@@ -25,3 +25,8 @@ set cts(tree_hold) 0
 
 # far registers of one leaf more than 15 um apart get reach buffers of their own
 set cts(reach_cluster) 15.0
+
+# no dummy load cells in the tree: on run D7 they were 521 cells drawing 158.8 uW at full load and
+# 30.2 uW in idle; without them (trial D14) the tree stage put the latest register 6.8 ps later (347.1
+# ps at SS on placement parasitics) and left 694 hold endpoints at FF before repair against 643
+set cts(dummy_load) 0
