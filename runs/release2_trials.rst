@@ -252,3 +252,34 @@ The larger spare subtrees put the latest spare flip-flop 35 ps over the
 did, and the wider spread of leaf arrivals gave 260 more hold endpoints at
 FF (the stream and fill inputs first). The run was stopped after the tree
 stage and both settings were taken back; the two changes were not separated.
+
+Dummy loads alone, and reach buffers by cluster
+-----------------------------------------------
+
+Trial D14 repeated the tree stage on the placement of the clean chain (nine
+spare gates, spare groups at the chain ends), with ``cts(dummy_load) 0`` alone,
+in a folder of its own. Against the same stage with dummy loads (the clean
+chain's own tree stage, which repeats D12's figures):
+
+.. code-block:: text
+
+   with dummy loads  trim pass 0, registers from 270.6 to 340.3 ps
+                     hold slow: worst -28.0, tns -5866.7, 375 endpoints
+                     hold fast: worst -24.7, tns -6648.4, 645 endpoints
+   D14, none         trim pass 0, registers from 267.2 to 347.1 ps
+                     hold slow: worst -39.4, tns -5444.0, 326 endpoints
+                     hold fast: worst -33.9, tns -7908.1, 693 endpoints
+
+The tree had no dummy-load cell (521 on D7, 158.8 uW at full load and 30.2
+uW in idle). The latest register came 6.8 ps later on placement parasitics
+(D7 read 315.5 ps routed against 330 ps), and about 50 more endpoints missed
+hold at FF before repair, at about 0.05 uW a hold cell on D7. The setting is
+in the flow from the commit that records D14.
+
+The clock-slew probe on the same tree stage (placement parasitics, SS, func)
+found the worst clock pin at ``spare_40_flop`` (55.4 ps), which shared one
+BUFx4 reach buffer with ``spare_16_flop`` 80 um away; on D7 the pair read
+64.4 ps routed. With ``cts(reach_cluster) 15``, far registers more than 15 um
+apart get reach buffers of their own: 19 registers on 15 reach buffers
+instead of 11, the latest register at 340.7 ps against 343.5 ps, and the
+worst clock pin 49.5 ps at T0's clock pin.
