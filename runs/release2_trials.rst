@@ -259,7 +259,7 @@ Dummy loads alone, and reach buffers by cluster
 Trial D14 repeated the tree stage on the placement of the clean chain (nine
 spare gates, spare groups at the chain ends), with ``cts(dummy_load) 0`` alone,
 in a folder of its own. Against the same stage with dummy loads (the clean
-chain's own tree stage, which repeats D12's figures):
+chain's own tree stage, within 2 endpoints of D12's):
 
 .. code-block:: text
 
