@@ -84,43 +84,57 @@ not have (trials D8, D9 and D11 in runs/release2_trials.rst).
 | Routing | clean | clean | 0 router violations after the post-route round |
 | Abstract LEF | | equal to 1.0's, or explained | equal byte for byte |
 
+Changes after D7, each in variant 2 alone (runs/release2_equiv.rst,
+runs/release2_power.rst, runs/release2_trials.rst D13 and D14):
+
+- Spare groups end the chains. D7's equivalence left the nine spare
+  flip-flops undecided that each drove a functional flop's scan input, and
+  the RTL comparison then paired registers wrongly (244 differing, 40 without
+  a partner). D7's final netlist with those links cut passed both checks
+  (equiv in 58 s, rtl in 341 s). The spare check fails a chain that passes
+  from a spare flip-flop to another register (fault entry `spare_in_chain`).
+- The post-route round repairs hold first in sessions of one mode at one
+  corner alone (func at FF, shift at FF and at SS), as sign-off times them,
+  and then slew, setup and what hold is left with both corners; its setup
+  margin is +17 ps. On D7's routed layout the func session at FF went from
+  +0.6 to +8.0 ps (39 cells) and the shift session at SS from -1.2 to +9.6
+  ps (10 cells).
+- The tree builder adds no dummy loads (D7: 521 cells, 158.8 uW at full load,
+  30.2 uW in idle; trial D14: the latest register 6.8 ps later, about 50 more
+  hold endpoints at FF before repair). Far registers of one leaf more than
+  15 um apart get reach buffers of their own (the worst clock pin on
+  placement parasitics from 55.4 ps at a spare flip-flop to 49.5 ps at T0).
+- Tried and taken back: spare gates of 28 flops (trial D13: the latest spare
+  flip-flop at 365.1 ps at SS, over the 330 ps margin).
+
 Open for 2.0:
 
-- Load power, idle power, the setup and hold margins and clock-pin slew are
-  missed on D7 and stand in signoff/pending with their figures. Sign-off
-  read hold at +1.4 ps at FF in both modes where the post-route round, with
-  both corners in one session, read +6.2 ps. Load power did not fall:
-  internal power fell with the hold cells, but switching rose by 0.158 mW and
-  the clock tree and gates drew 73 uW more at load and 58 uW more in idle.
-  D7's chains by clock group doubled the length of the nets that drive SI
-  pins (91,900 um against 46,296 um of half-perimeter), which are also
-  functional nets (doc/design_review.rst, W8); the flow now walks each group
-  to the nearest flip-flop (trial D11: half the step length, and 553,196 um
-  of global-route wire in trial D12 against D7's 580,647 um and C9's 547,198
-  um), not yet in a finished layout. Where the tree's extra power goes was
-  not measured.
+- A whole 2.0 chain with these changes (run D15, from a clean checkout by
+  `make signoff`, flow of commit 993b306) has started and has not finished;
+  no figure of it is in this file yet. Until it signs off, every 2.0 figure
+  above is D7's, and release 2.0 is not signed off.
+- On D7, load power, idle power, the setup and hold margins and clock-pin
+  slew are missed and stand in signoff/pending with their figures. The power
+  split by cell class (runs/release2_power.rst) puts D7's load at -346 uW in
+  hold cells, +217 uW in the logic (with 6% more global-route wire than C9,
+  not traced further) and +89 uW in the registers (the doubled chain steps,
+  walked to the nearest flip-flop since trial D11), and D7's extra idle power
+  in the core tree's leaves (+29.9 uW, which reach the spare gates) and its
+  dummy loads (+12.5 uW).
 - D7's setup margin: the path from the L1 registers to a miss entry loses
   60 ps to the skew between their gated branches (+6.4 ps before the
-  post-route round, +11.8 ps after it).
-- D7's clock pins over 60 ps at SS are T0's and T1's (71.8 and 67.5 ps) and
-  two spare flip-flops (64.4 ps). BUFx12f SRAM branches with the first
-  buffer at its tap (trials D8 and D9) are in the flow now; the spare gates'
-  subtrees are not yet changed.
-- The sign-off run of signoff/emb_slice_2.toml on D7 read `SIGNOFF FAIL
-  emb_slice_2: 26 passed; failed: equiv, rtl, faults, record`
-  (runs/release2_d7.rst). Equivalence left nine spare flip-flops undecided,
-  the RTL comparison found 244 registers of the miss control's `next_q`
-  differing and 40 without a partner (the bench passed on the final
-  netlist), the hold-cell fault entry failed on the clean layout's power
-  misses (it now judges the hold figure alone), and runs/signoff.csv has no
-  row for 2.0 yet. Each stands in signoff/pending.
-- The 1.0 chain has not been shown unchanged: the shared scripts changed, so
-  every stage of 1.0 runs again, and a clean build of `make signoff-1.1` has
-  to repeat C7 and E4 byte for byte. The stitch stage without a variant
-  still writes C9's database byte for byte, and ECO 1's route stage ran with
-  the tried round scripts to E4's outputs byte for byte.
+  post-route round, +11.8 ps after it). The round now repairs setup to +17
+  ps.
+- The sign-off of D7 read `SIGNOFF FAIL emb_slice_2: 26 passed; failed:
+  equiv, rtl, faults, record` (runs/release2_d7.rst); equiv and rtl are
+  traced and answered in the flow as above, the hold-cell fault entry now
+  judges the hold figure alone, and runs/signoff.csv has no row for 2.0 yet.
+  Each stands in signoff/pending until a sign-off run clears it.
+- The 1.0 chain has not been shown unchanged: the shared scripts changed
+  again (stitch, tree and post-route stages, each change behind a 2.0-only
+  setting), so a clean build of `make signoff-1.1` has to repeat C7 and E4
+  byte for byte.
 - The post-route round still routes the whole layout again (6,691 s on D7).
-- `make signoff` has not yet run from a clean checkout.
 
 ## Release 1.0: targets and results
 
