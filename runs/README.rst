@@ -195,6 +195,26 @@ and the DRC count from detailed routing.
      - 15,440 after the first pass, 0 after four; the round 15,351, 0 after seven
      - 21,151 with macros; 7,673.6 without macros, taps and spares
      - see release2_d7.rst
+   * - D13, D14 release 2.0 tree trials
+     - 5252103 with eco/rtl.patch
+     - tree stage: D13 without dummy loads and with spare gates of 28 flops, D14 without dummy loads alone
+     - +7.5 (D13), +6.8 (D14) after the tree stage, placement parasitics
+     - 0
+     - before repair at FF -37.6 (D13, 903 endpoints), -33.9 (D14, 693 endpoints)
+     - none
+     - none
+     - 20,896 and 20,899 with macros after the tree
+     - see release2_trials.rst
+   * - D15 release 2.0 from a clean checkout
+     - 5252103 with eco/rtl.patch (flow of commit 993b306)
+     - detailed route finished, post-route round running when this row was written
+     - -0.6 after global route, -8.1 before the post-route round (extracted)
+     - -0.6, -26.1 before the round
+     - 2,154 hold cells before the round
+     - 0
+     - 14,982 after the first pass, 0 at the end
+     - 21,093 with macros after global route
+     - see release2_d15.rst
 
 Cell counts include the seven macros at synthesis and exclude taps after
 placement.
@@ -215,5 +235,8 @@ Records
 * `ECO 1: ERROR on unmapped AHB offsets <eco1.rst>`_ (E1, E2, C8 with E3, and C9 with E4)
 * `Hold cells of release 1.0 by endpoint <hold_split_c7.rst>`_ (C9's layout)
 * `Post-route round on the changed nets alone <postroute_round.rst>`_ (P1, P2)
-* `Release 2.0 trials <release2_trials.rst>`_ (D1 to D6, D8 to D12)
+* `Release 2.0 trials <release2_trials.rst>`_ (D1 to D6, D8 to D14)
 * `Release 2.0's whole chain <release2_d7.rst>`_ (D7)
+* `Spare flip-flops against equivalence <release2_equiv.rst>`_ (probe on D7's final netlist)
+* `Power of run D7 by cell class <release2_power.rst>`_ (D7 and C9)
+* `Release 2.0's chain from a clean checkout <release2_d15.rst>`_ (D15)
