@@ -133,7 +133,10 @@ Open for 2.0:
 - The 1.0 chain has not been shown unchanged: the shared scripts changed
   again (stitch, tree and post-route stages, each change behind a 2.0-only
   setting), so a clean build of `make signoff-1.1` has to repeat C7 and E4
-  byte for byte.
+  byte for byte. With the scripts of commit 993b306 and no variant, the
+  stitch stage on C9's global placement and the tree stage on C9's placement
+  each wrote C9's database byte for byte; the post-route round of 1.0 has not
+  been run again.
 - The post-route round still routes the whole layout again (6,691 s on D7).
 
 ## Release 1.0: targets and results
