@@ -219,8 +219,13 @@ dict for {sram entries} $srams {
   set side [expr {$x < $sx ? -1 : 1}]
   set label [string map {/ _ . _} [$sram getName]]
   set input $parent
+  # cts(sram_buffers): a branch buffer of its own for some macros, by master
+  set branch_master $sram_buffer
+  if {[info exists cts(sram_buffers)] && [dict exists $cts(sram_buffers) [[$sram getMaster] getName]]} {
+    set branch_master [$db findMaster [dict get $cts(sram_buffers) [[$sram getMaster] getName]]]
+  }
   for {set stage 0} {$stage < $cts(sram_stages)} {incr stage} {
-    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_${label}_$stage]
+    set buffer [odb::dbInst_create $block $branch_master clkbuf_sram_${label}_$stage]
     set net [odb::dbNet_create $block clknet_sram_${label}_$stage]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $input

@@ -11,8 +11,10 @@ set cts(sram_tap_reach) 10.0
 set cts(sram_in_hold) $cts(hold_margin)
 set cts(sram_out_hold) $cts(hold_margin)
 set cts(sram_in_setup) $cts(setup_margin)
-# T0 and T1 have two 25 fF clock pins on one branch, which a BUFx8 drove to 72 ps at SS
-set cts(sram_buffer) BUFx12f_ASAP7_75t_L
+# T0 and T1 have two 25 fF clock pins on one branch, which a BUFx8 drove to 72 ps at SS; the other
+# SRAMs keep BUFx8 branches, since BUFx12f on all seven (run D15) drew 193.0 uW against D7's 146.9 uW
+# with BUFx8 on all seven, in idle as at load
+set cts(sram_buffers) {fakeregfile_128x64 BUFx12f_ASAP7_75t_L}
 
 # fabric tree delay, in HB4xp67 stages of about 55 ps at SS
 set cts(fabric_cell) HB4xp67_ASAP7_75t_L
