@@ -44,6 +44,13 @@ if {[info exists eco(hold_sessions)]} {
 
 read_db $input
 set ::clock_tree_built 1
+# eco(spef_first): the parasitics before the constraints as well, as sign-off reads them, so that the
+# port budgets take their register from extracted clock arrivals
+if {[info exists eco(spef_first)] && $eco(spef_first)} {
+  foreach corner [dict keys $corners] {
+    read_spef -corner $corner $spef
+  }
+}
 read_timing
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 set block [ord::get_db_block]

@@ -12,6 +12,12 @@ set stage eco_hold_${mode}_$::only_corner
 
 read_db $::env(ECO_HOLD_INPUT)
 set ::clock_tree_built 1
+# the parasitics come before the constraints, as at sign-off: the port budgets take their register
+# from the clock arrivals when the constraints are read, and with the placement estimate instead of
+# the extraction that register stood 7 ps later at FF (run D15: an input port read +4.5 ps here and
+# -2.6 ps at sign-off); they are read again after, since the constraints' arrival lookup fixes each
+# net's reduced model
+read_spef -corner $::only_corner $::env(ECO_HOLD_SPEF)
 switch $mode {
   func {
     read_timing constraints/func.sdc

@@ -7,3 +7,5 @@ set eco(hold_sessions) {func fast shift fast shift slow}
 # setup is repaired to the project's +15 ps at SS and 2 ps more (run D7: +11.8 ps in the round and
 # at sign-off alike)
 set eco(setup_margin) 17
+# the extracted parasitics are read before the constraints in every session of the round, as at sign-off
+set eco(spef_first) 1
