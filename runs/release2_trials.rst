@@ -283,3 +283,16 @@ BUFx4 reach buffer with ``spare_16_flop`` 80 um away; on D7 the pair read
 apart get reach buffers of their own: 19 registers on 15 reach buffers
 instead of 11, the latest register at 340.7 ps against 343.5 ps, and the
 worst clock pin 49.5 ps at T0's clock pin.
+
+SRAM branch buffers by macro
+----------------------------
+
+Run D15's power split put the seven SRAM branches, all of BUFx12f since
+trial D9, at 193.0 uW in idle and at full load against 146.9 uW on D7 with
+BUFx8 branches. Only T0 and T1 (``fakeregfile_128x64``) have two clock pins
+on one branch. Trial D16 repeated D15's tree stage from D15's placement with
+``cts(sram_buffers) {fakeregfile_128x64 BUFx12f_ASAP7_75t_L}`` and BUFx8 for
+the other five: the latest register stayed at 338.4 ps at SS, the worst
+clock pin at 49.5 ps at T0's clock pin (clock-slew probe, placement
+parasitics, SS, func), and 680 endpoints missed hold at FF before repair
+against D15's 693. Its power is not yet measured on a routed layout.
