@@ -109,10 +109,21 @@ runs/release2_power.rst, runs/release2_trials.rst D13 and D14):
 
 Open for 2.0:
 
-- A whole 2.0 chain with these changes (run D15, from a clean checkout by
-  `make signoff`, flow of commit 993b306) has started and has not finished;
-  no figure of it is in this file yet. Until it signs off, every 2.0 figure
-  above is D7's, and release 2.0 is not signed off.
+- Run D15 (runs/release2_d15.rst), `make signoff` from a clean checkout
+  with the flow of commit 993b306, built every stage to GDS and the views;
+  its sign-off failed `slack` (hold at FF -2.6 ps in func and -2.2 ps in
+  shift on the stream input ports), `clocks` (port skew 64.8 ps against
+  58.8 ps at SS on 12 port registers) and the power ratio (idle 15.19% of
+  load against 15%), besides the pending rows that no longer fail. D15:
+  hold cells 2,208 (met), load power 9.990 mW (target 9.97, missed by
+  20 uW), idle power 1.518 mW (missed), insertion delay 319.0 ps at SS
+  (met), clock-pin slew 52.9 ps at SS (met), equivalence passed, the LEF
+  equal to 1.0's. Answered in the flow since, not yet in a layout: the
+  round reads the parasitics before the constraints (the port budgets'
+  register, 7 ps off at FF), and BUFx12f SRAM branches for T0 and T1 alone
+  (D15's seven drew 46 uW more than D7's BUFx8 ones). The port-skew miss
+  is not yet traced; D15's tree, without dummy loads, put its earliest
+  registers 15 ps earlier.
 - On D7, load power, idle power, the setup and hold margins and clock-pin
   slew are missed and stand in signoff/pending with their figures. The power
   split by cell class (runs/release2_power.rst) puts D7's load at -346 uW in
