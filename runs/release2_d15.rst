@@ -108,6 +108,10 @@ refers to a register near the mean clock arrival: sign-off took
 constraints before the extracted parasitics. With the parasitics read first,
 the same session read the path at -2.56 ps, as sign-off did; the round reads
 them first since commit 028a111. The port-skew miss is new against D7, whose
-clocks check passed; D15's earliest registers came 15 ps earlier in the
-tree stage (233.6 against 249.0 ps at SS, placement parasitics) once the
-dummy loads were gone, and the cause is not yet traced further.
+clocks check passed. ``misses/wpt_leave_q[2]`` is clocked below
+``misses/wpt_state_gate``, which the tree stage's useful-skew step moved
+ahead of ``delaybuf_11_core_clk`` ("launch -40.7 and capture 29.1 ps
+before"); D12 made the same move and stayed within the limit, and D15's
+earliest registers came 15 ps earlier in the tree stage (233.6 against
+249.0 ps at SS, placement parasitics) once the dummy loads were gone. The
+step does not yet keep port registers within the port-skew limit.

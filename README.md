@@ -122,8 +122,10 @@ Open for 2.0:
   round reads the parasitics before the constraints (the port budgets'
   register, 7 ps off at FF), and BUFx12f SRAM branches for T0 and T1 alone
   (D15's seven drew 46 uW more than D7's BUFx8 ones). The port-skew miss
-  is not yet traced; D15's tree, without dummy loads, put its earliest
-  registers 15 ps earlier.
+  comes from the tree stage's useful-skew step, which moved the miss
+  control's `wpt_state_gate` ahead of a delay buffer (D12 made the same move
+  within the limit); without dummy loads the earliest registers came 15 ps
+  earlier. The step does not yet keep port registers within the limit.
 - On D7, load power, idle power, the setup and hold margins and clock-pin
   slew are missed and stand in signoff/pending with their figures. The power
   split by cell class (runs/release2_power.rst) puts D7's load at -346 uW in
