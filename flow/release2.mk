@@ -37,7 +37,7 @@ signoff: eco-sources
 	  $(R2_MAKE) -k signoff-2 || status=1; \
 	  echo "signoff: whole target $$(( $$(date +%s) - start )) s"; exit $$status
 
-# the power report comes first, since the hold-cell fault entry reads it
+# the power report comes first, so that its failure shows before the long sign-off run
 signoff-2: gds views $(POWER_LOAD_VCD) $(POWER_LOAD_WINDOW) $(POWER_IDLE_VCD) $(POWER_IDLE_WINDOW)
 	@status=0; start=$$(date +%s); \
 	  $(MAKE) --no-print-directory power-ratio || status=1; \

@@ -33,7 +33,14 @@ foreach {name value} [list RECOVERY_HOLD_MAX $hold_limit RECOVERY_AREA_MAX $area
     fail "$name is '$value', not a number"
   }
 }
-foreach {name path} [list RECOVERY_DB $database RECOVERY_POWER $power] {
+# the power report is read only when a power figure is judged, so that the hold-cell and area figures
+# stand on the database alone
+set power_judged [expr {[llength [lsearch -all -inline -regexp $judged {^(load|idle|ratio)$}]] > 0}]
+set inputs [list RECOVERY_DB $database]
+if {$power_judged} {
+  lappend inputs RECOVERY_POWER $power
+}
+foreach {name path} $inputs {
   if {$path eq ""} {
     fail "$name is not set"
   }
@@ -43,17 +50,19 @@ foreach {name path} [list RECOVERY_DB $database RECOVERY_POWER $power] {
 }
 
 # standard-cell power at full load and in idle, from the power ratio report
-set channel [open $power r]
-set text [read $channel]
-close $channel
-foreach activity {load idle} {
-  if {![regexp -line "^$activity\\s+(\[0-9.\]+) mW standard cells" $text -> value] || ![string is double -strict $value]} {
-    fail "$power has no '$activity ... mW standard cells' line"
+if {$power_judged} {
+  set channel [open $power r]
+  set text [read $channel]
+  close $channel
+  foreach activity {load idle} {
+    if {![regexp -line "^$activity\\s+(\[0-9.\]+) mW standard cells" $text -> value] || ![string is double -strict $value]} {
+      fail "$power has no '$activity ... mW standard cells' line"
+    }
+    set power_mw($activity) $value
   }
-  set power_mw($activity) $value
-}
-if {$power_mw(load) <= 0} {
-  fail "$power gives no load power"
+  if {$power_mw(load) <= 0} {
+    fail "$power gives no load power"
+  }
 }
 
 # hold cells by name; standard cells are every instance but macros, fillers, taps, decaps and spares,
@@ -86,7 +95,6 @@ if {$cells == 0} {
   fail "$database holds no standard cells"
 }
 
-set ratio [expr {100.0 * $power_mw(idle) / $power_mw(load)}]
 set failed 0
 proc figure {key label value limit unit detail} {
   global lines failed judged
@@ -99,12 +107,19 @@ proc figure {key label value limit unit detail} {
     set failed 1
   }
 }
-lappend lines "recovery figures of $database and $power"
+if {$power_judged} {
+  lappend lines "recovery figures of $database and $power"
+} else {
+  lappend lines "recovery figures of $database (power not judged, its report not read)"
+}
 figure hold "hold cells" $hold $hold_limit " cells" ""
 figure area "standard-cell area" [format %.5f $area] $area_limit " um2" "($cells cells, $spares spares left out)"
-figure load "load power" [format %.3f $power_mw(load)] $load_limit " mW" "(standard cells at TT)"
-figure idle "idle power" [format %.3f $power_mw(idle)] $idle_limit " mW" "(standard cells at TT)"
-figure ratio "idle to load" [format %.2f $ratio] $ratio_limit % ""
+if {$power_judged} {
+  set ratio [expr {100.0 * $power_mw(idle) / $power_mw(load)}]
+  figure load "load power" [format %.3f $power_mw(load)] $load_limit " mW" "(standard cells at TT)"
+  figure idle "idle power" [format %.3f $power_mw(idle)] $idle_limit " mW" "(standard cells at TT)"
+  figure ratio "idle to load" [format %.2f $ratio] $ratio_limit % ""
+}
 lappend lines "recovery: [expr {$failed ? "FAIL" : "pass"}]"
 
 foreach line $lines {

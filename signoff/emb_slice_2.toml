@@ -110,9 +110,9 @@ reason = "ctrl_regs drops dbg_req at the edge at which dbg_state_q enters 2, and
 [[fault]]
 name = "hold_cells"
 build = "env HOLD_FAULT_DB=build/flow2/6_final.odb openroad -no_init -no_splash -exit tests/faults/hold_cells.tcl"
-command = "env RECOVERY_FIGURES=hold RECOVERY_DB=build/flow2/6_final.odb RECOVERY_POWER=build/flow2/reports/power_ratio.txt openroad -no_init -no_splash -exit scripts/recovery.tcl"
+command = "env RECOVERY_FIGURES=hold RECOVERY_DB=build/flow2/6_final.odb openroad -no_init -no_splash -exit scripts/recovery.tcl"
 says = "hold cells: FAIL"
-needs = ["build/flow2/6_final.odb", "build/flow2/reports/power_ratio.txt"]
+needs = ["build/flow2/6_final.odb"]
 
 # a spare clock gate opened in functional mode, and a spare input left floating
 [[fault]]
