@@ -115,3 +115,19 @@ before"); D12 made the same move and stayed within the limit, and D15's
 earliest registers came 15 ps earlier in the tree stage (233.6 against
 249.0 ps at SS, placement parasitics) once the dummy loads were gone. The
 step does not yet keep port registers within the port-skew limit.
+
+The sign-off run took 2,177 s and ended ``SIGNOFF FAIL emb_slice_2 (not
+signed off): 23 passed; failed: equiv, rtl, slack, clocks; open: faults,
+record``. ``rtl``, like ``equiv``, failed only on its pending row, which no
+longer had a failure under it. ``faults`` erred on the hold-cell entry, whose
+command read the power report that the failed power-ratio check had not
+written; with the recovery check reading that report only for a power figure
+(commit 992b8b0), ``signoff run signoff/emb_slice_2.toml --only faults`` on
+D15's build passed every fault and failed only on its stale pending row.
+Sign-off's figures: setup +22.3 ps at SS, hold -2.6 ps at FF, 54,604 placed
+cells, 7,702.2 um2 of cell area with the spares (7,620.4 um2 without, by the
+recovery check), 447,565 um of wire, IR drop 2.90%.
+
+The own checks that ``make signoff`` ran after it: scan shift 16 of 16
+chains intact (520 and 521 flops, one lockup latch), four-state reset pass,
+SLVT 0%, insertion delay pass, power ratio FAIL (above).

@@ -68,21 +68,21 @@ the post-route round of a25084c; its own checks ran on its final layout by
 the 2.0 make rules. The flow has changed since in three places that D7 does
 not have (trials D8, D9 and D11 in runs/release2_trials.rst).
 
-| Figure | 1.0 (C7) | 2.0 target | 2.0, run D7 |
-|---|---|---|---|
-| Hold cells, both modes | 10,630 | at most 3,000 | 1,761 (met) |
-| Standard-cell area without spares | 8,217.5 um2 | at most 7,720 um2 | 7,673.6 um2 (met) |
-| Load power at TT, bench `workload` | 10.279 mW | at most 9.97 mW | 10.286 mW (missed) |
-| Idle power at TT, bench `idle` | 1.418 mW | at most 1.418 mW and 15% of load | 1.481 mW (missed), 14.40% of load |
-| Setup at SS in func | +31.6 ps | at least +15 ps | +11.8 ps at sign-off (missed) |
-| Hold at SS and FF, both modes | +25.2, +8.4 ps | at least +5 ps | func +15.6 and +1.4 ps, shift +1.6 and +1.4 ps at sign-off (met at 0, margin missed); the flow read +24.9 and +6.2 ps in func |
-| Insertion delay at SS | 309.2 ps | at most 330 ps | 315.5 ps (met) |
-| Clock-pin slew, every corner and mode | 72.2 ps at SS (T0, same check) | at most 60 ps | 71.8 ps at SS at T0 (missed); 50.7 ps at TT, 39.7 ps at FF |
-| SLVT share | 0% | at most 35% | 0% (met) |
-| Scan | 16 chains | 16 balanced within one flop | 16 chains of 520 and 521, shifted intact (met) |
-| Four-state reset | passes | passes | passes |
-| Routing | clean | clean | 0 router violations after the post-route round |
-| Abstract LEF | | equal to 1.0's, or explained | equal byte for byte |
+| Figure | 1.0 (C7) | 2.0 target | 2.0, run D7 | 2.0, run D15 |
+|---|---|---|---|---|
+| Hold cells, both modes | 10,630 | at most 3,000 | 1,761 (met) | 2,208 (met) |
+| Standard-cell area without spares | 8,217.5 um2 | at most 7,720 um2 | 7,673.6 um2 (met) | 7,620.4 um2 (met) |
+| Load power at TT, bench `workload` | 10.279 mW | at most 9.97 mW | 10.286 mW (missed) | 9.990 mW (missed) |
+| Idle power at TT, bench `idle` | 1.418 mW | at most 1.418 mW and 15% of load | 1.481 mW (missed), 14.40% of load | 1.518 mW (missed), 15.19% of load (missed) |
+| Setup at SS in func | +31.6 ps | at least +15 ps | +11.8 ps at sign-off (missed) | +22.3 ps at sign-off (met) |
+| Hold at SS and FF, both modes | +25.2, +8.4 ps | at least +5 ps | func +15.6 and +1.4 ps, shift +1.6 and +1.4 ps at sign-off (met at 0, margin missed); the flow read +24.9 and +6.2 ps in func | -2.6 ps at FF in func, -2.2 ps in shift at sign-off (FAILED); the flow read +4.5 ps |
+| Insertion delay at SS | 309.2 ps | at most 330 ps | 315.5 ps (met) | 319.0 ps (met) |
+| Clock-pin slew, every corner and mode | 72.2 ps at SS (T0, same check) | at most 60 ps | 71.8 ps at SS at T0 (missed); 50.7 ps at TT, 39.7 ps at FF | 52.9, 39.0, 31.8 ps at SS, TT, FF (met) |
+| SLVT share | 0% | at most 35% | 0% (met) | 0% (met) |
+| Scan | 16 chains | 16 balanced within one flop | 16 chains of 520 and 521, shifted intact (met) | the same (met) |
+| Four-state reset | passes | passes | passes | passes |
+| Routing | clean | clean | 0 router violations after the post-route round | the same |
+| Abstract LEF | | equal to 1.0's, or explained | equal byte for byte | equal byte for byte |
 
 Changes after D7, each in variant 2 alone (runs/release2_equiv.rst,
 runs/release2_power.rst, runs/release2_trials.rst D13 and D14):
