@@ -66,7 +66,14 @@ Run D7 (runs/release2_d7.rst) is release 2.0's first whole chain, built by
 `make gds-2` in the development checkout with the flow of commit 5cd0887 and
 the post-route round of a25084c; its own checks ran on its final layout by
 the 2.0 make rules. The flow has changed since in three places that D7 does
-not have (trials D8, D9 and D11 in runs/release2_trials.rst).
+not have (trials D8, D9 and D11 in runs/release2_trials.rst). Run D15
+(runs/release2_d15.rst) is `make signoff` from a clean checkout with the
+flow of commit 993b306, which has those and the changes listed below the
+table; its figures come from its sign-off run and own checks and from the
+project's scripts run by hand on its final layout (clock-pin slew at TT and
+FF, area, hold cells). The flow changed after D15 in two places that D15
+does not have (the round's parasitics before its constraints, and the SRAM
+branch buffers).
 
 | Figure | 1.0 (C7) | 2.0 target | 2.0, run D7 | 2.0, run D15 |
 |---|---|---|---|---|
