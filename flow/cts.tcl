@@ -428,7 +428,58 @@ proc register_slacks {pins} {
   return [list [worst_slack_at $launch] [worst_slack_at $capture]]
 }
 
+# with cts(skew_keep_ports) a move is made only where every port register below it stays within that
+# many ps of the mean arrival of the tree's registers: the clocks check of the specification holds a
+# register fed by an input port, or driving an output port, within 5% of the period of that mean
+set port_registers [dict create]
+if {[info exists cts(skew_keep_ports)]} {
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+    if {[get_property $pin direction] ne "input"} continue
+    dict set port_registers "[get_full_name [get_cells -of_objects $pin]]/CLK" 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} continue
+    dict set port_registers "[get_full_name $cell]/CLK" 1
+  }
+  # the database escapes the brackets in its names, the timer does not
+  set names $port_registers
+  set port_registers [dict create]
+  foreach pin [dict keys $latency] {
+    if {[dict exists $names [string map {\\ {}} $pin]]} {
+      dict set port_registers $pin 1
+    }
+  }
+  puts [format "cts: %d port registers held within %.1f ps of the mean arrival" [dict size $port_registers] \
+    $cts(skew_keep_ports)]
+}
+
+proc mean_of {values} {
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / [llength $values]}]
+}
+
+# true where moving the registers below a load ahead by delay keeps each port register among them
+# within cts(skew_keep_ports) of the mean arrival
+proc ports_kept {below delay} {
+  global cts latency port_registers
+  if {![info exists cts(skew_keep_ports)]} {
+    return 1
+  }
+  set mean [mean_of [dict values $latency]]
+  foreach pin $below {
+    if {![dict exists $port_registers $pin] || ![dict exists $latency $pin]} continue
+    if {abs([dict get $latency $pin] - $delay - $mean) > $cts(skew_keep_ports)} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set skewed 0
+set kept [dict create]
 for {set pass 0} {$pass < $cts(skew_passes)} {incr pass} {
   sta::worst_slack_cmd max
   set changed 0
@@ -450,8 +501,21 @@ for {set pass 0} {$pass < $cts(skew_passes)} {incr pass} {
       set now [expr {min($launch, $capture)}]
       set then [expr {min($launch + $delay, $capture - $delay)}]
       if {$then < $now + $cts(skew_gain)} continue
+      if {![ports_kept $below $delay]} {
+        dict set kept [[$iterm getInst] getName] 1
+        puts [format "cts: %s stays after %s, a port register below would leave the mean arrival" \
+          [[$iterm getInst] getName] $name]
+        continue
+      }
       $iterm disconnect
       $iterm connect $input
+      if {[info exists cts(skew_keep_ports)]} {
+        foreach pin $below {
+          if {[dict exists $latency $pin]} {
+            dict set latency $pin [expr {[dict get $latency $pin] - $delay}]
+          }
+        }
+      }
       incr skewed
       set changed 1
       puts [format "cts: %s ahead of %s, launch %.1f and capture %.1f ps before" \
@@ -468,6 +532,17 @@ for {set pass 0} {$pass < $cts(skew_passes)} {incr pass} {
 }
 puts [format "cts: %d loads moved ahead for setup, registers from %.1f to %.1f ps" $skewed \
   [tcl::mathfunc::min {*}[dict values $latency]] [tcl::mathfunc::max {*}[dict values $latency]]]
+if {[info exists cts(skew_keep_ports)]} {
+  set mean [mean_of [dict values $latency]]
+  set apart 0.0
+  dict for {pin value} $port_registers {
+    if {[dict exists $latency $pin]} {
+      set apart [expr {max($apart, abs([dict get $latency $pin] - $mean))}]
+    }
+  }
+  puts [format "cts: %d loads kept back for port registers; mean arrival %.1f ps, port registers at most %.1f ps from it" \
+    [dict size $kept] $mean $apart]
+}
 
 # release 1.0 leaves the rest of this stage's tree work to the builder; variant settings add the
 # sram clock window and the fabric tree's delay

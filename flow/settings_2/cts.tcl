@@ -32,3 +32,9 @@ set cts(reach_cluster) 15.0
 # 30.2 uW in idle; without them (trial D14) the tree stage put the latest register 6.8 ps later (347.1
 # ps at SS on placement parasitics) and left 694 hold endpoints at FF before repair against 643
 set cts(dummy_load) 0
+
+# the useful-skew step keeps every port register within 45 ps of the mean arrival at SS on placement
+# parasitics, 13.8 ps inside the 58.8 ps (5% of the period) that sign-off allows on the routed layout:
+# on run D15 the step moved misses/wpt_state_gate ahead of a delay buffer and left 12 port registers
+# 64.8 ps before the mean at sign-off
+set cts(skew_keep_ports) 45.0
