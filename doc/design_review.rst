@@ -1,9 +1,9 @@
 Gasherbrum-EMB design review
 ============================
 
-The architecture was reviewed twice before the RTL. The first review was made
-by reviewers who had no part in the architecture, and a second review of the
-changed architecture followed. The protocol models then found one more fault
+The architecture was reviewed twice before the RTL: a first review, and a
+second one of the architecture as the first changed it. The protocol models
+then found one more fault
 of the architecture. Each finding is listed with a case that fails without its
 fix, and the architecture was changed as stated. Findings R1 to R11 are from
 the first review, S1 to S6 from the second and M1 from the protocol models.
@@ -343,12 +343,11 @@ Release 2.0
 -----------
 
 Release 2.0 is a second base layout of release 1.1's function that recovers
-the hold repair of release 1.0 at its causes and carries spare cells. Its plan
-was reviewed by a reviewer who had no part in it, with the requirements and
-the project, against the budgets and at mode changes. V1 to V5 are that
-review's findings, each checked against the files that it cites, and the plan
-was changed as stated. W1 to W8 are the hazards of the change itself, found
-while it was built.
+the hold repair of release 1.0 at its causes and carries spare cells. V1 to
+V5 are the findings of the plan's review against the budgets and at mode
+changes, each checked against the files that it cites, and the plan was
+changed as stated. W1 to W9 are the hazards of the change itself, found while
+it was built.
 
 .. list-table::
    :header-rows: 1
@@ -498,3 +497,17 @@ while it was built.
        125 steps between groups against C9's 4,502 (trial D11). Not yet in a
        routed layout.
      - Load power on the 2.0 layout (recovery check)
+   * - W9
+     - The tree stage's useful-skew step moves a padded branch ahead of its
+       delay buffer where its registers launch failing paths. Without dummy
+       loads, run D15's step moved ``misses/wpt_state_gate`` ahead of a
+       delay buffer, and the twelve port registers below it arrived 64.8 ps
+       before the mean at SS at sign-off, over the 58.8 ps (5% of the
+       period) of the clocks check.
+     - Serious
+     - The step keeps every port register (fed by an input port or driving
+       an output port, 1,150 of them) within 45 ps of the mean arrival at
+       SS on placement parasitics (``cts(skew_keep_ports)``); on D15's
+       placement it kept two loads back and left the port registers at most
+       35.7 ps from the mean, against 64.4 ps in D15's tree stage.
+     - Sign-off's clocks check (port skew) on the 2.0 layout
