@@ -215,6 +215,16 @@ and the DRC count from detailed routing.
      - 14,982 after the first pass, 0 at the end
      - 21,093 with macros after global route
      - see release2_d15.rst
+   * - D17 release 2.0 with the port-register guard, make signoff --record
+     - 5252103 with eco/rtl.patch (flow of commit 54a16ce)
+     - SIGNOFF FAIL: 26 passed; clocks and record failed on stale pending rows; slack open (hold -1.1 ps at SS in shift, 1 endpoint)
+     - +17.4 at sign-off
+     - -1.1 in shift at SS, +4.5 in func at FF
+     - 2,198 hold cells
+     - 0
+     - 15,426 after the first pass, 0 at the end
+     - 21,098 with macros after the round
+     - see release2_d17.rst
 
 Cell counts include the seven macros at synthesis and exclude taps after
 placement.
@@ -240,3 +250,4 @@ Records
 * `Spare flip-flops against equivalence <release2_equiv.rst>`_ (probe on D7's final netlist)
 * `Power of run D7 by cell class <release2_power.rst>`_ (D7 and C9)
 * `Release 2.0's chain from a clean checkout <release2_d15.rst>`_ (D15)
+* `Release 2.0's chain with the port-register guard <release2_d17.rst>`_ (D17, and the rebuild of 1.0 beside it)

@@ -17,6 +17,24 @@ emb_slice,setup_slack_ns,0.03156
 emb_slice,synth_cells,48522
 emb_slice,timed_endpoints,36666
 emb_slice,wire_length_um,440650
+emb_slice_2,bench_cycles,15716
+emb_slice_2,bench_hit_rate_pct,100
+emb_slice_2,bench_sustained_rate_pct,91.4
+emb_slice_2,bench_workload_end_ns,9111.1
+emb_slice_2,bench_workload_start_ns,5173.8
+emb_slice_2,cell_area_um2,7702.32
+emb_slice_2,core_area_um2,36239.3
+emb_slice_2,die_area_um2,36955
+emb_slice_2,excepted_endpoints,168
+emb_slice_2,exceptions,10
+emb_slice_2,hold_slack_ns,-0.001088
+emb_slice_2,max_delays_ns,1.176
+emb_slice_2,period_ns,1.176
+emb_slice_2,power_mw,42.2524
+emb_slice_2,setup_slack_ns,0.017382
+emb_slice_2,synth_cells,49018
+emb_slice_2,timed_endpoints,36848
+emb_slice_2,wire_length_um,449038
 emb_slice_eco1,bench_cycles,15716
 emb_slice_eco1,bench_hit_rate_pct,100
 emb_slice_eco1,bench_sustained_rate_pct,91.4

@@ -62,34 +62,40 @@ The recovery targets are checked on the final layout by scripts/recovery.tcl
 (`make recovery`), and the spares by scripts/check_spares.tcl (`make
 check-spares`); each has fault entries in signoff/emb_slice_2.toml.
 
-Run D7 (runs/release2_d7.rst) is release 2.0's first whole chain, built by
-`make gds-2` in the development checkout with the flow of commit 5cd0887 and
-the post-route round of a25084c; its own checks ran on its final layout by
-the 2.0 make rules. The flow has changed since in three places that D7 does
-not have (trials D8, D9 and D11 in runs/release2_trials.rst). Run D15
-(runs/release2_d15.rst) is `make signoff` from a clean checkout with the
-flow of commit 993b306, which has those and the changes listed below the
-table; its figures come from its sign-off run and own checks and from the
-project's scripts run by hand on its final layout (clock-pin slew at TT and
-FF, area, hold cells). The flow changed after D15 in two places that D15
-does not have (the round's parasitics before its constraints, and the SRAM
-branch buffers).
+Run D15 (runs/release2_d15.rst) is `make signoff` from a clean checkout
+with the flow of commit 993b306. Run D17 (runs/release2_d17.rst) is `make
+signoff SIGNOFF_FLAGS=--record` in the same clone pulled to commit 54a16ce,
+which adds three changes in variant 2 alone: the post-route round reads the
+parasitics before the constraints, BUFx12f SRAM branches for T0 and T1
+alone, and the tree stage's useful-skew step keeps every port register
+within 45 ps of the mean arrival (doc/design_review.rst, W9). Synthesis to
+placement kept D15's outputs by their hashes; every stage from the tree on
+ran again. D17's figures come from its sign-off run and own checks, with the
+recovery figures from scripts/recovery.tcl run by hand on its final
+database (the make skips that check once the power ratio fails). Run D7
+(runs/release2_d7.rst) was the first whole chain.
 
-| Figure | 1.0 (C7) | 2.0 target | 2.0, run D7 | 2.0, run D15 |
+| Figure | 1.0 (C7) | 2.0 target | 2.0, run D15 | 2.0, run D17 |
 |---|---|---|---|---|
-| Hold cells, both modes | 10,630 | at most 3,000 | 1,761 (met) | 2,208 (met) |
-| Standard-cell area without spares | 8,217.5 um2 | at most 7,720 um2 | 7,673.6 um2 (met) | 7,620.4 um2 (met) |
-| Load power at TT, bench `workload` | 10.279 mW | at most 9.97 mW | 10.286 mW (missed) | 9.990 mW (missed) |
-| Idle power at TT, bench `idle` | 1.418 mW | at most 1.418 mW and 15% of load | 1.481 mW (missed), 14.40% of load | 1.518 mW (missed), 15.19% of load (missed) |
-| Setup at SS in func | +31.6 ps | at least +15 ps | +11.8 ps at sign-off (missed) | +22.3 ps at sign-off (met) |
-| Hold at SS and FF, both modes | +25.2, +8.4 ps | at least +5 ps | func +15.6 and +1.4 ps, shift +1.6 and +1.4 ps at sign-off (met at 0, margin missed); the flow read +24.9 and +6.2 ps in func | -2.6 ps at FF in func, -2.2 ps in shift at sign-off (FAILED); the flow read +4.5 ps |
-| Insertion delay at SS | 309.2 ps | at most 330 ps | 315.5 ps (met) | 319.0 ps (met) |
-| Clock-pin slew, every corner and mode | 72.2 ps at SS (T0, same check) | at most 60 ps | 71.8 ps at SS at T0 (missed); 50.7 ps at TT, 39.7 ps at FF | 52.9, 39.0, 31.8 ps at SS, TT, FF (met) |
+| Hold cells, both modes | 10,630 | at most 3,000 | 2,208 (met) | 2,198 (met) |
+| Standard-cell area without spares | 8,217.5 um2 | at most 7,720 um2 | 7,620.4 um2 (met) | 7,620.5 um2 (met) |
+| Load power at TT, bench `workload` | 10.279 mW | at most 9.97 mW | 9.990 mW (missed) | 9.989 mW (missed) |
+| Idle power at TT, bench `idle` | 1.418 mW | at most 1.418 mW and 15% of load | 1.518 mW (missed), 15.19% of load (missed) | 1.501 mW (missed), 15.03% of load (missed) |
+| Setup at SS in func | +31.6 ps | at least +15 ps | +22.3 ps at sign-off (met) | +17.4 ps at sign-off (met) |
+| Hold at SS and FF, both modes | +25.2, +8.4 ps | at least +5 ps | -2.6 ps at FF in func, -2.2 ps in shift (FAILED) | func +27.2 and +4.5 ps; shift -1.1 ps at SS (FAILED, 1 endpoint) and +3.8 ps at FF |
+| Port skew at SS | within the limit | at most 58.8 ps (sign-off) | 64.8 ps (FAILED) | within the limit (clocks check passed) |
+| Insertion delay at SS | 309.2 ps | at most 330 ps | 319.0 ps (met) | 318.2 ps (met) |
+| Clock-pin slew, every corner and mode | 72.2 ps at SS (T0, same check) | at most 60 ps | 52.9, 39.0, 31.8 ps at SS, TT, FF (met) | 53.6, 39.6, 32.4 ps (met) |
 | SLVT share | 0% | at most 35% | 0% (met) | 0% (met) |
 | Scan | 16 chains | 16 balanced within one flop | 16 chains of 520 and 521, shifted intact (met) | the same (met) |
 | Four-state reset | passes | passes | passes | passes |
 | Routing | clean | clean | 0 router violations after the post-route round | the same |
+| IR drop | 2.89% | at most 3% | 2.90% | 2.90% VDD, 2.66% VSS |
 | Abstract LEF | | equal to 1.0's, or explained | equal byte for byte | equal byte for byte |
+
+Before-and-after figures of 1.0 against D17 (hold cells by cause, cells,
+layer shares, wire length, stage times) are in runs/release2_d17.rst and
+runs/hold_split_c7.rst.
 
 Changes after D7, each in variant 2 alone (runs/release2_equiv.rst,
 runs/release2_power.rst, runs/release2_trials.rst D13 and D14):
@@ -116,48 +122,33 @@ runs/release2_power.rst, runs/release2_trials.rst D13 and D14):
 
 Open for 2.0:
 
-- Run D15 (runs/release2_d15.rst), `make signoff` from a clean checkout
-  with the flow of commit 993b306, built every stage to GDS and the views;
-  its sign-off failed `slack` (hold at FF -2.6 ps in func and -2.2 ps in
-  shift on the stream input ports), `clocks` (port skew 64.8 ps against
-  58.8 ps at SS on 12 port registers) and the power ratio (idle 15.19% of
-  load against 15%), besides the pending rows that no longer fail. D15:
-  hold cells 2,208 (met), load power 9.990 mW (target 9.97, missed by
-  20 uW), idle power 1.518 mW (missed), insertion delay 319.0 ps at SS
-  (met), clock-pin slew 52.9 ps at SS (met), equivalence passed, the LEF
-  equal to 1.0's. Answered in the flow since, not yet in a layout: the
-  round reads the parasitics before the constraints (the port budgets'
-  register, 7 ps off at FF), and BUFx12f SRAM branches for T0 and T1 alone
-  (D15's seven drew 46 uW more than D7's BUFx8 ones). The port-skew miss
-  comes from the tree stage's useful-skew step, which moved the miss
-  control's `wpt_state_gate` ahead of a delay buffer (D12 made the same move
-  within the limit); without dummy loads the earliest registers came 15 ps
-  earlier. The step does not yet keep port registers within the limit.
-- On D7, load power, idle power, the setup and hold margins and clock-pin
-  slew are missed and stand in signoff/pending with their figures. The power
-  split by cell class (runs/release2_power.rst) puts D7's load at -346 uW in
-  hold cells, +217 uW in the logic (with 6% more global-route wire than C9,
-  not traced further) and +89 uW in the registers (the doubled chain steps,
-  walked to the nearest flip-flop since trial D11), and D7's extra idle power
-  in the core tree's leaves (+29.9 uW, which reach the spare gates) and its
-  dummy loads (+12.5 uW).
-- D7's setup margin: the path from the L1 registers to a miss entry loses
-  60 ps to the skew between their gated branches (+6.4 ps before the
-  post-route round, +11.8 ps after it). The round now repairs setup to +17
-  ps.
-- The sign-off of D7 read `SIGNOFF FAIL emb_slice_2: 26 passed; failed:
-  equiv, rtl, faults, record` (runs/release2_d7.rst); equiv and rtl are
-  traced and answered in the flow as above, the hold-cell fault entry now
-  judges the hold figure alone, and runs/signoff.csv has no row for 2.0 yet.
-  Each stands in signoff/pending until a sign-off run clears it.
-- The 1.0 chain has not been shown unchanged: the shared scripts changed
-  again (stitch, tree and post-route stages, each change behind a 2.0-only
-  setting), so a clean build of `make signoff-1.1` has to repeat C7 and E4
-  byte for byte. With the scripts of commit 993b306 and no variant, the
-  stitch stage on C9's global placement and the tree stage on C9's placement
-  each wrote C9's database byte for byte; the post-route round of 1.0 has not
-  been run again.
-- The post-route round still routes the whole layout again (6,691 s on D7).
+- Run D17's sign-off read `SIGNOFF FAIL emb_slice_2: 26 passed; failed:
+  clocks, record; open: slack`. `clocks` and `record` failed only on their
+  pending rows, now removed: the port skew is within the limit and
+  runs/signoff.csv has 2.0's rows from D17's `--record`. `slack` fails by
+  one endpoint: hold -1.1 ps at SS in shift from `scan_in[0]` to
+  `bridge.rdata_capture_q[0]`'s scan input. The round's shift session at
+  SS read +8.6 ps there before its main session and the whole reroute,
+  after which nothing times shift. Not yet answered; a scripted ECO stage
+  on the routed database, timing both modes at every corner after the
+  reroute, is the next step. `--release` has not been run.
+- Load power 9.989 mW (target 9.97), idle power 1.501 mW (target 1.418) and
+  the ratio 15.03% (15%) are missed on D17 and stand in signoff/pending.
+  The SRAM branch change gave back 21 uW (172.0 against 193.0 uW); the
+  tree's 63 delay buffers draw 450 uW in idle as at load, not yet traced
+  against 1.0's tree.
+- The post-route round still routes the whole layout again (5,750 s on
+  D17); routing only the changed nets by ECO 1's method was tried twice
+  and did not converge (runs/postroute_round.rst).
+- The 1.0 chain: a clean rebuild of `make signoff-1.1` at commit 54a16ce
+  (runs/release2_d17.rst, Release 1.0) repeated C9 byte for byte through
+  the fast hold stage (synthesis of 1.0 and of ECO 1, floorplan, tapcell,
+  grid, scan, global placement, stitch, placement, tree, both hold
+  stages). The global-route database differs in its bytes, though its log,
+  summary, DEF and route guides equal C9's; its detailed route was still
+  running at this commit, with the same violation counts as C9's through
+  the first three passes. The post-route round, the final stages, the views
+  and both sign-off runs of 1.0 and ECO 1 have not been run again.
 
 ## Release 1.0: targets and results
 
