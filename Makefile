@@ -16,6 +16,7 @@ include scripts/views_check.mk
 include formal/formal.mk
 include eco/eco.mk
 include flow/release2.mk
+include flow/release12.mk
 
 # reference model and protocol models
 pytest:

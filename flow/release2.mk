@@ -12,7 +12,7 @@ R2_VARS = FLOW_BUILD=$(R2_FLOW) FLOW_VARIANT=2 FLOW_RTL="$(R2_RTL)" CONFIG=$(R2_
   POWER_IDLE_VCD=$(R2_GATESIM)/activity_idle.vcd POWER_IDLE_WINDOW=$(R2_GATESIM)/activity_idle.window
 R2_MAKE = $(MAKE) --no-print-directory $(R2_VARS)
 
-.PHONY: place-2 cts-2 grt-2 route-2 final-2 gds-2 views-2 early-2 check-floorplan-2 function-2 signoff signoff-2
+.PHONY: place-2 cts-2 grt-2 route-2 final-2 gds-2 views-2 early-2 check-floorplan-2 function-2 signoff-2.0 signoff-2
 
 # stages of release 2.0 by name, for work on one of them
 place-2 cts-2 grt-2 route-2 final-2 gds-2 views-2: %-2: eco-sources
@@ -32,7 +32,7 @@ check-floorplan-2: eco-sources
 
 # every stage to GDS, the views, the sign-off run and every own check on the 2.0 layout; every
 # part runs, and any one failing fails the target
-signoff: eco-sources
+signoff-2.0: eco-sources
 	@start=$$(date +%s); status=0; \
 	  $(R2_MAKE) -k signoff-2 || status=1; \
 	  echo "signoff: whole target $$(( $$(date +%s) - start )) s"; exit $$status

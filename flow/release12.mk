@@ -1,0 +1,67 @@
+# release 1.2: release 1.1's function with the repairs of eco2/ (the flush step against a last
+# replay, and the AHB slave's first edge after a fabric reset), applied to copies of ECO 1's patched
+# sources and laid out again by release 1.0's flow settings in folders of its own
+R12_SRC := build/eco2/src
+R12_CONFIG := signoff/emb_slice_12.toml
+R12_FLOW := build/flow12
+R12_GATESIM := build/gatesim12
+R12_RTL := $(addprefix $(R12_SRC)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv))))
+R12_VARS = FLOW_BUILD=$(R12_FLOW) FLOW_VARIANT= FLOW_RTL="$(R12_RTL)" CONFIG=$(R12_CONFIG) \
+  VIEWS_BUILD=build/views12 VIEWS_CHECK_BUILD=build/views_check12 \
+  GATESIM_NETLIST=$(R12_FLOW)/6_final.v GATESIM_BUILD=$(R12_GATESIM) GATESIM_TB=$(R12_SRC)/tb \
+  POWER_LOAD_VCD=$(R12_GATESIM)/activity_load.vcd POWER_LOAD_WINDOW=$(R12_GATESIM)/activity_load.window \
+  POWER_IDLE_VCD=$(R12_GATESIM)/activity_idle.vcd POWER_IDLE_WINDOW=$(R12_GATESIM)/activity_idle.window
+R12_MAKE = $(MAKE) --no-print-directory $(R12_VARS)
+
+.PHONY: repair-sources place-12 cts-12 grt-12 route-12 final-12 gds-12 views-12 early-12 function-12 signoff-12
+
+# ECO 1's patched copies, patched again; the released sources and ECO 1's patches stay as they are
+define repair_copy
+	@rm -rf $(R12_SRC)/$(1).new && mkdir -p $(R12_SRC) && cp -r $(ECO_SRC)/$(1) $(R12_SRC)/$(1).new
+	@patch -s -F0 -N --no-backup-if-mismatch -d $(R12_SRC)/$(1).new --strip=2 < $(2) || \
+	  { echo "repair: $(2) does not apply to $(ECO_SRC)/$(1)/"; exit 1; }
+	@rm -rf $(R12_SRC)/$(1) && mv $(R12_SRC)/$(1).new $(R12_SRC)/$(1)
+endef
+
+$(R12_SRC)/rtl.hash: $(ECO_SRC)/rtl/ahb_slave.sv eco2/rtl.patch flow_force
+	@mkdir -p $(R12_SRC)
+	@{ sha256sum $(ECO_SRC)/rtl/*.sv eco2/rtl.patch; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(R12_SRC)/rtl/ahb_slave.sv: $(R12_SRC)/rtl.hash
+	$(call repair_copy,rtl,eco2/rtl.patch)
+
+$(R12_SRC)/tb.hash: $(ECO_SRC)/tb/emb_slice_tb.sv eco2/tb.patch flow_force
+	@mkdir -p $(R12_SRC)
+	@{ find $(ECO_SRC)/tb -type f | sort | xargs sha256sum; sha256sum eco2/tb.patch; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(R12_SRC)/tb/emb_slice_tb.sv: $(R12_SRC)/tb.hash
+	$(call repair_copy,tb,eco2/tb.patch)
+
+repair-sources: $(R12_SRC)/rtl/ahb_slave.sv $(R12_SRC)/tb/emb_slice_tb.sv
+
+# stages of release 1.2 by name, for work on one of them
+place-12 cts-12 grt-12 route-12 final-12 gds-12 views-12: %-12: repair-sources
+	@$(R12_MAKE) $*
+
+function-12: repair-sources
+	signoff run $(R12_CONFIG) -j 3 --only lock,design,bench --out build/signoff/function_12
+
+# the placed database is made once, so that no two makes work in one build folder
+early-12: repair-sources
+	@$(R12_MAKE) $(R12_FLOW)/3_place.odb
+	signoff run $(R12_CONFIG) -j $(THREADS) --early $(R12_FLOW)/3_place.odb --out build/signoff/early_12
+	@$(R12_MAKE) check-floorplan
+
+# every stage to GDS, the views, the sign-off run and every own check on the 1.2 layout; every
+# part runs, and any one failing fails the target
+signoff: repair-sources
+	@start=$$(date +%s); status=0; \
+	  $(R12_MAKE) -k signoff-12 || status=1; \
+	  echo "signoff: whole target $$(( $$(date +%s) - start )) s"; exit $$status
+
+signoff-12: gds views $(POWER_LOAD_VCD) $(POWER_LOAD_WINDOW) $(POWER_IDLE_VCD) $(POWER_IDLE_WINDOW)
+	@status=0; start=$$(date +%s); \
+	  signoff run $(R12_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/emb_slice_12 || status=1; \
+	  echo "signoff: release 1.2 sign-off run $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -k own-checks clock-slew || status=1; \
+	  echo "signoff: release 1.2 own checks $$(( $$(date +%s) - start )) s"; exit $$status
