@@ -64,8 +64,8 @@ signoff-release: gds views $(POWER_LOAD_VCD) $(POWER_LOAD_WINDOW) $(POWER_IDLE_V
 function-eco: eco-sources
 	signoff run $(ECO_CONFIG) -j 3 --only lock,design,bench --out build/signoff/function_eco
 
-# the landing test: release 2.0's function, and its flow to placement with the floorplan rules
-test: pytest function function-2 early-2
+# the landing test: release 1.2's function, and its flow to placement with the floorplan rules
+test: pytest function function-12 early-12
 
 clean:
 	rm -rf build/flow build/signoff build/eco

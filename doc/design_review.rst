@@ -511,3 +511,47 @@ it was built.
        placement it kept two loads back and left the port registers at most
        35.7 ps from the mean, against 64.4 ps in D15's tree stage.
      - Sign-off's clocks check (port skew) on the 2.0 layout
+
+Release 1.2
+-----------
+
+Release 1.2 repairs two faults of release 1.1's function, found at the ports
+after its sign-off. Each is listed with the test of the patched bench in eco2/
+that fails on release 1.1's sources and passes on the repaired ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - A flush step is granted one cycle before the last replay of a marked
+       entry of its set. The replay takes the entry out of the installed
+       state at its grant, so the step sees the way free in L1, queues it
+       and, since the replay's row operation is issued before the step's
+       deferred read, writes back the replayed content. The entry's close
+       then finds the way dirty and queues the row again, and every later
+       requantization takes other LFSR bits than the specified sequence.
+     - Moderate
+     - The miss table keeps the way of an entry whose last replay is in L0
+       busy for the lookup in L1, so the step skips it and the close writes
+       the row back once. No other lookup that reads the miss table in L1
+       can meet a replay granted one cycle later, because promotes, replays,
+       debug reads and stream updates are granted only in the first cycle of
+       a window.
+     - ``flush`` (its flush_replay part)
+   * - X2
+     - The fabric master leaves reset with the slice and presents its first
+       address phase at edge ``m + 1``, while the synchronized fabric reset
+       still holds the slave. The transfer is ignored but its data phase
+       ends with OKAY, so a write is lost and a read returns stale data.
+     - Serious
+     - Two registers of the AHB slave outside the fabric reset sample that
+       address phase and answer it with the two-cycle ERROR once the reset
+       has ended. While ``hresetn`` is low the response is masked, so
+       ``hreadyout`` stays high during the reset.
+     - ``fabric_reset`` (with its fabric_first part)

@@ -161,6 +161,8 @@ Clocks
 
 ``clk`` is the core clock at 850 MHz and ``hclk`` the fabric clock at 400 MHz.
 The two are asynchronous, and the slice needs no phase relation between them.
+The two clocks may run at any ratio, each at or below its rated frequency.
+Both clocks run without a stop in functional operation.
 In scan shift one test clock of 100 MHz drives both ports.
 
 The core clock tree starts with a root buffer at the ``clk`` pin and is built
@@ -269,11 +271,12 @@ Gasherbrum-EMB interface, Resets.
      - 8
      - 20 ns
 
-The slice's synchronized fabric reset ends two ``hclk`` edges after
-``hresetn`` rises. An address phase presented before then is ignored but
-answered OKAY, so the master would see a completed transfer that had no
-effect. The fabric master must therefore be released from reset no earlier
-than two ``hclk`` edges after the slice's ``hresetn`` rises. After a core
+``hresetn`` is the AHB-Lite bus reset, and the fabric master is in reset while
+it is low. The slice's synchronized fabric reset ends two ``hclk`` edges after
+``hresetn`` rises. A transfer that the master presents at the first edge after
+it leaves reset is refused with the two-cycle ERROR response and has no effect,
+and transfers from the next edge on are served, so the master can be released
+together with the slice. After a core
 reset the slice writes all 128 sets of its tag store invalid, one a cycle.
 During that time it answers every AHB-Lite access with ERROR and holds
 ``s_upd_tready`` and ``fill_ready`` low.

@@ -324,7 +324,7 @@ Write-backs
 A write-back carries the requantized content of a row, its row ID and its
 exponent. It is sent for a valid dirty victim of a promote and for every row
 that a flush writes back. Write-backs are presented in the order of the lookups
-that decided them. WRITEBACKS counts the write-backs accepted on ``wb_ready``.
+that decided them, and those that one flush step decides in way order, 0 to 3. WRITEBACKS counts the write-backs accepted on ``wb_ready``.
 Two write-backs of one row can be in flight together (a flush write-back
 followed by an eviction of the same row). The later one then holds the newer
 content, so the engine must apply them to memory in the order it accepts them.
@@ -388,7 +388,10 @@ stays at the head of the fill queue and requests a lookup again whenever any
 way of its set is eligible.
 
 After the promote, the remaining parked gradients of the entry are replayed in
-order, ahead of new stream updates, each as a hit. The entry closes when its
+order, ahead of new stream updates, each as a hit. The first replay is looked
+up in the second window after the promote at ``LANES`` = 8 and in the next
+window at ``LANES`` = 4, and a stream update of another row or a debug read can
+take the window between. The entry closes when its
 last gradient has been issued. An entry with ``n`` gradients therefore leaves
 its way with a use counter of ``n``, unless another lookup changed it in
 between. From the promote until the entry closes, a stream update to its row
@@ -655,11 +658,12 @@ running. FLUSH then reads busy = 1 and done = 0. The flush runs in these steps.
 #. It waits until every row that the stream had accepted before the start has
    made its lookup.
 #. It marks every open miss entry.
-#. It walks sets 0 to 127 in order, one lookup a set. Each valid dirty way
-   whose row has no open miss entry is queued for write-back and left clean and
-   valid.
-#. When a marked entry closes, its row is queued for write-back and cleaned by
-   one more lookup.
+#. It walks sets 0 to 127 in order, one lookup a set. The step queues for
+   write-back every valid dirty way of the set, except that of an installed
+   entry that still has gradients to replay at the step's place in lookup
+   order, and leaves the queued ways clean and valid.
+#. When a marked entry closes, one more lookup queues its row for write-back
+   and cleans it, only if its way is still dirty.
 #. After the walk and the last marked entry, it waits until every write-back
    then pending, from the flush or from an eviction, has been accepted on
    ``wb_ready``. Then FLUSH reads busy = 0 and done = 1.
@@ -686,7 +690,8 @@ has no effect. From release 1.1, so does a
 transfer to a word offset that the register map does not list at the built
 ``LANES`` (an unmapped offset, given under Mapped and unmapped offsets). While
 the core is in reset or initializing, every transfer gets an ERROR response,
-as described under Resets. These ERROR responses start in the first cycle of
+as described under Resets, and so does a transfer whose address phase is taken
+at edge ``m + 1`` of a fabric reset. These ERROR responses start in the first cycle of
 the data phase and take the two cycles of AHB-Lite, with ``hreadyout`` low and
 ``hresp`` high in the first and both high in the second. The slave takes no
 address phase in the first cycle, because ``hready`` is low there, and takes
@@ -701,7 +706,8 @@ the access and acknowledge, and the acknowledge passes a two-stage
 synchronizer back. At the nominal clocks a transfer other than a debug read
 therefore has five or six wait states, and its data phase lasts six or seven
 ``hclk`` cycles (15 to 17.5 ns). The handshake returns to zero before the next
-request, so back-to-back transfers take about eight ``hclk`` cycles each. A
+request, so at the nominal clocks a transfer whose address phase is taken at
+the edge that ends the previous served transfer has six or seven wait states. A
 debug read also waits for a lookup, behind fill promotes and replays but ahead
 of stream updates and flush steps, so its wait depends on traffic. The first
 transfer after a fabric reset can wait longer, as given under Fabric reset.
@@ -711,7 +717,7 @@ the core when its data phase ends.
 ``hrdata`` holds the data of the last served read until the next one
 completes. It has no reset, so it keeps that value through a fabric reset,
 except that a served read which the reset cuts off can load its data at edge
-``n + 2`` of the reset, although its data phase never completes.
+``n + 2`` of the reset.
 
 Writes to read-only registers are ignored, and write-only registers read 0,
 with an OKAY response. Bits not listed read 0 and ignore writes.
@@ -772,12 +778,12 @@ initializing), the response is the same two-cycle ERROR and the transfer has
 no effect, so no cause takes precedence over another. In particular, an
 unmapped transfer gets ERROR at every point of a core reset and of the
 initialization walk, including the edges near either end at which a mapped
-transfer can get either response. During a fabric reset an address phase is
-ignored, whatever its offset, as given under Fabric reset, and an ERROR
-response in progress when a fabric reset begins is cut off with the rest of
-the slave's state. The first transfer after a fabric reset ends is decoded
-like any other, and an unmapped one gets ERROR without waiting for the
-bridge.
+transfer can get either response. An address phase taken at edges ``n + 2``
+to ``m`` of a fabric reset is ignored, whatever its offset, as given under
+Fabric reset, and an ERROR response in progress when a fabric reset begins is
+cut off with the rest of the slave's state. The first transfer taken after a
+fabric reset ends is decoded like any other, and an unmapped one gets ERROR
+without waiting for the bridge.
 
 Register map
 ~~~~~~~~~~~~
@@ -888,7 +894,8 @@ FLUSH
 
 STATUS
   Open miss entries (0 to 16) includes installed entries that are still
-  replaying. Parked gradients (0 to 64) counts gradients in the miss buffer
+  replaying. A marked entry that has issued its last gradient and waits for
+  its close lookup is not counted. Parked gradients (0 to 64) counts gradients in the miss buffer
   not yet issued. Bit 12 is set only during the initialization walk, when every
   access gets ERROR, so a served read always returns 0 there.
 
@@ -952,12 +959,18 @@ high again.
      - Event
    * - ``n + 1``
      - Last edge at which an address phase is taken
-   * - ``n + 2`` to ``m + 1``
+   * - ``n + 2`` to ``m``
      - Fabric registers held in reset. ``hreadyout`` is 1 and ``hresp`` is 0
        from edge ``n + 2`` on. An address phase sampled at these edges is
        ignored.
+   * - ``m + 1``
+     - Last edge at which the fabric registers are held. An address phase
+       sampled here is refused with the two-cycle ERROR response, with
+       ``hreadyout`` low and ``hresp`` high in the cycle that follows and both
+       high in the next, and has no effect.
    * - ``m + 2``
-     - First edge at which an address phase is taken and served
+     - First edge at which an address phase is taken and served, or ``m + 3``
+       after an ERROR response to an address phase at ``m + 1``
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -1014,12 +1027,16 @@ accepted when ``fill_ready`` rises and dropped, because no entry is open.
 Fabric reset
 ~~~~~~~~~~~~
 
-A fabric reset clears the AHB slave and the ``hclk`` side of the register
-bridge, and an access in progress is aborted. The core side finishes an access
+``hresetn`` is the AHB-Lite bus reset: while it is low the fabric master is in
+reset, presents no transfer and abandons an access in progress. A fabric reset
+clears the AHB slave and the ``hclk`` side of the register bridge, and an
+access in progress is aborted. The core side finishes an access
 it has already started. Whether an aborted write takes effect is free. The
 core's registers, counters, seeds and flush state are not changed by a fabric
-reset, and the stream and the DMA links run on. The first access after the
-fabric reset is served normally, and it can have more wait states than usual,
+reset, and the stream and the DMA links run on. A master that leaves reset
+together with the slice presents its first address phase at edge ``m + 1``,
+where it is refused as the table gives. The first access from edge ``m + 2``
+on is served normally, and it can have more wait states than usual,
 because the bridge first waits until the core side has finished the aborted
 access, which it does without an acknowledge, and has closed the handshake.
 

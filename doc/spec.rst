@@ -298,8 +298,13 @@ holds every update looked up before its flush step and none after it. Without
 the rule, an update granted after the step would have its row operation issued
 ahead of the deferred read, and the write-back would carry a gradient that the
 way also holds as dirty. Replays
-and debug reads do not wait, because a flush step skips the ways of installed
-entries and a debug read changes no row.
+and debug reads do not wait, because a flush step skips the way of an
+installed entry that still has gradients to replay and a debug read changes no
+row. A replay takes its entry out of the installed state at its grant, so a
+last replay granted in the cycle after a flush step is in L0 while the step is
+in L1. The miss table keeps that entry's way busy for L1 until the replay has
+left L0, so the step skips the way, and the entry's close writes the row back
+if the entry is marked.
 
 Write-back pending table
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -314,8 +319,10 @@ Write-back pending table
      - 8 entries of row ID and way, first in first out
    * - Added
      - At the end of the deciding lookup's W. A promote adds its valid dirty
-       victim, a flush step every valid dirty way that no installed entry
-       holds, and a close the hit way if it is dirty.
+       victim. A flush step adds every valid dirty way except that of an
+       installed entry that still has gradients to replay at the step's place
+       in lookup order, and a close adds the row only if its way is still
+       dirty.
    * - Read
      - A promote's entry is read by its own row operation. Other entries are
        read oldest first in free or reserved windows.
@@ -608,7 +615,11 @@ The synchronized core reset and the initialization walk force every clock gate
 of the core open, and the synchronized fabric reset does the same for the
 fabric, so that a synchronous reset reaches registers whose enable is low. The
 holding and capture registers of the bridge are the exception, as given under
-Clock crossing.
+Clock crossing. The synchronized fabric reset ends one edge after the bus leaves
+reset, so the AHB slave has two registers outside that reset which sample an
+address phase taken while the reset is asserted and answer it with the
+two-cycle ERROR once the reset has ended. While the reset goes on, the response
+is masked and ``hreadyout`` stays high.
 
 The stream and fill readies and the slice's valids are gated with the
 synchronized core reset and the initialization state at the port, so that no
@@ -1271,7 +1282,11 @@ one for its own lookup, which makes no row operation, and one for the promote,
 whose row operation also reads out a dirty victim. Each further gradient of
 the row takes one window as a replay. With 10% misses of one gradient each, 100
 rows take 110 windows, which gives about 91% of the hit rate by estimate
-against the required 80%.
+against the required 80%. The testbench's ``workload`` run measures it on 384
+hot rows (three ways of every set), with 90% of updates to a random hot row and
+10% to a new row, fills returned 200 cycles after their request, write-backs
+taken at once, and 1,200 cycles of this traffic before the 2,048-cycle
+window.
 
 Verification
 ------------
