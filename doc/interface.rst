@@ -690,12 +690,13 @@ has no effect. From release 1.1, so does a
 transfer to a word offset that the register map does not list at the built
 ``LANES`` (an unmapped offset, given under Mapped and unmapped offsets). While
 the core is in reset or initializing, every transfer gets an ERROR response,
-as described under Resets, and so does a transfer whose address phase is taken
-at edge ``m + 1`` of a fabric reset. These ERROR responses start in the first cycle of
-the data phase and take the two cycles of AHB-Lite, with ``hreadyout`` low and
-``hresp`` high in the first and both high in the second. The slave takes no
-address phase in the first cycle, because ``hready`` is low there, and takes
-one in the second cycle as at any other edge with ``hready`` high: a transfer
+as described under Resets, and so does a transfer whose address phase is
+taken at edge ``m + 1`` of a fabric reset. These ERROR responses start in the
+first cycle of the data phase and take the two cycles of AHB-Lite, with
+``hreadyout`` low and ``hresp`` high in the first and both high in the second.
+The slave takes no address phase in the first cycle, because ``hready`` is low
+there, and takes one in the second cycle as at any other edge with ``hready``
+high: a transfer
 whose address phase falls in the second cycle of an ERROR response is served,
 or answered with ERROR, by its own address and size alone.
 

@@ -65,3 +65,20 @@ signoff-12: gds views $(POWER_LOAD_VCD) $(POWER_LOAD_WINDOW) $(POWER_IDLE_VCD) $
 	  echo "signoff: release 1.2 sign-off run $$(( $$(date +%s) - start )) s"; start=$$(date +%s); \
 	  $(MAKE) --no-print-directory -k own-checks clock-slew || status=1; \
 	  echo "signoff: release 1.2 own checks $$(( $$(date +%s) - start )) s"; exit $$status
+
+# the three proofs of the surviving mutants, on the repaired RTL, as for ECO 1
+R12_FORMAL := build/eco2/formal
+.PHONY: repair-proofs $(FORMAL_JOBS:%=repair-proof-%)
+repair-proofs: $(FORMAL_JOBS:%=repair-proof-%)
+
+$(R12_FORMAL)/rtl/miss_ctrl.sv: $(R12_SRC)/rtl/ahb_slave.sv
+	mkdir -p $(@D)
+	grep -v '\$$onehot0' $(R12_SRC)/rtl/miss_ctrl.sv > $@.tmp
+	test $$(diff $(R12_SRC)/rtl/miss_ctrl.sv $@.tmp | grep -c '^<') -eq 1
+	mv $@.tmp $@
+
+$(FORMAL_JOBS:%=repair-proof-%): repair-proof-%: formal/%.sby formal/%_checks.sv formal/prepare.ys $(R12_FORMAL)/rtl/miss_ctrl.sv
+	mkdir -p $(R12_FORMAL)
+	sed -e 's|^rtl/|$(R12_SRC)/rtl/|' -e 's|^build/formal/rtl/|$(R12_FORMAL)/rtl/|' formal/$*.sby > $(R12_FORMAL)/$*.sby
+	test $$(grep -c '^$(R12_SRC)/rtl/\|^$(R12_FORMAL)/rtl/' $(R12_FORMAL)/$*.sby) -eq 20
+	sby -f -d $(R12_FORMAL)/$* $(R12_FORMAL)/$*.sby
