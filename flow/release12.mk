@@ -66,7 +66,9 @@ signoff-12: gds views $(POWER_LOAD_VCD) $(POWER_LOAD_WINDOW) $(POWER_IDLE_VCD) $
 	  $(MAKE) --no-print-directory -k own-checks clock-slew || status=1; \
 	  echo "signoff: release 1.2 own checks $$(( $$(date +%s) - start )) s"; exit $$status
 
-# the three proofs of the surviving mutants, on the repaired RTL, as for ECO 1
+# the three proofs of the surviving mutants, on the repaired RTL, as for ECO 1; the refused-promote
+# proof needs one more invariant on the repaired miss table, which eco2/formal.patch adds to a copy
+# of the proofs' checks
 R12_FORMAL := build/eco2/formal
 .PHONY: repair-proofs $(FORMAL_JOBS:%=repair-proof-%)
 repair-proofs: $(FORMAL_JOBS:%=repair-proof-%)
@@ -77,8 +79,13 @@ $(R12_FORMAL)/rtl/miss_ctrl.sv: $(R12_SRC)/rtl/ahb_slave.sv
 	test $$(diff $(R12_SRC)/rtl/miss_ctrl.sv $@.tmp | grep -c '^<') -eq 1
 	mv $@.tmp $@
 
-$(FORMAL_JOBS:%=repair-proof-%): repair-proof-%: formal/%.sby formal/%_checks.sv formal/prepare.ys $(R12_FORMAL)/rtl/miss_ctrl.sv
-	mkdir -p $(R12_FORMAL)
-	sed -e 's|^rtl/|$(R12_SRC)/rtl/|' -e 's|^build/formal/rtl/|$(R12_FORMAL)/rtl/|' formal/$*.sby > $(R12_FORMAL)/$*.sby
-	test $$(grep -c '^$(R12_SRC)/rtl/\|^$(R12_FORMAL)/rtl/' $(R12_FORMAL)/$*.sby) -eq 20
+$(R12_FORMAL)/src/formal/refused_promote_checks.sv: $(FORMAL_JOBS:%=formal/%_checks.sv) eco2/formal.patch
+	rm -rf $(R12_FORMAL)/src && mkdir -p $(R12_FORMAL)/src/formal
+	cp $(FORMAL_JOBS:%=formal/%_checks.sv) $(R12_FORMAL)/src/formal
+	patch -s -F0 -N --no-backup-if-mismatch -d $(R12_FORMAL)/src --strip=1 < eco2/formal.patch
+
+$(FORMAL_JOBS:%=repair-proof-%): repair-proof-%: formal/%.sby formal/prepare.ys $(R12_FORMAL)/rtl/miss_ctrl.sv $(R12_FORMAL)/src/formal/refused_promote_checks.sv
+	sed -e 's|^rtl/|$(R12_SRC)/rtl/|' -e 's|^build/formal/rtl/|$(R12_FORMAL)/rtl/|' \
+	  -e 's|^formal/\(.*_checks\.sv\)$$|$(R12_FORMAL)/src/formal/\1|' formal/$*.sby > $(R12_FORMAL)/$*.sby
+	test $$(grep -c '^$(R12_SRC)/rtl/\|^$(R12_FORMAL)/rtl/\|^$(R12_FORMAL)/src/formal/' $(R12_FORMAL)/$*.sby) -eq 21
 	sby -f -d $(R12_FORMAL)/$* $(R12_FORMAL)/$*.sby
