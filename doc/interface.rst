@@ -324,9 +324,10 @@ Write-backs
 A write-back carries the requantized content of a row, its row ID and its
 exponent. It is sent for a valid dirty victim of a promote and for every row
 that a flush writes back. Write-backs are presented in the order of the lookups
-that decided them, and those that one flush step decides in way order, 0 to 3. WRITEBACKS counts the write-backs accepted on ``wb_ready``.
-Two write-backs of one row can be in flight together (a flush write-back
-followed by an eviction of the same row). The later one then holds the newer
+that decided them, and those that one flush step decides in way order, 0 to 3.
+WRITEBACKS counts the write-backs accepted on ``wb_ready``. Two write-backs of
+one row can be in flight together (a flush write-back followed by an eviction
+of the same row). The later one then holds the newer
 content, so the engine must apply them to memory in the order it accepts them.
 A write-back never changes the FP32 content or the tag word of a way that
 stays in the cache.
@@ -391,8 +392,8 @@ After the promote, the remaining parked gradients of the entry are replayed in
 order, ahead of new stream updates, each as a hit. The first replay is looked
 up in the second window after the promote at ``LANES`` = 8 and in the next
 window at ``LANES`` = 4, and a stream update of another row or a debug read can
-take the window between. The entry closes when its
-last gradient has been issued. An entry with ``n`` gradients therefore leaves
+take the window between. The entry closes when its last gradient has been
+issued. An entry with ``n`` gradients therefore leaves
 its way with a use counter of ``n``, unless another lookup changed it in
 between. From the promote until the entry closes, a stream update to its row
 waits at the stream input.
@@ -896,8 +897,8 @@ FLUSH
 STATUS
   Open miss entries (0 to 16) includes installed entries that are still
   replaying. A marked entry that has issued its last gradient and waits for
-  its close lookup is not counted. Parked gradients (0 to 64) counts gradients in the miss buffer
-  not yet issued. Bit 12 is set only during the initialization walk, when every
+  its close lookup is not counted. Parked gradients (0 to 64) counts gradients
+  in the miss buffer not yet issued. Bit 12 is set only during the initialization walk, when every
   access gets ERROR, so a served read always returns 0 there.
 
 SEED[i]
