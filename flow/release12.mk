@@ -1,12 +1,13 @@
 # release 1.2: release 1.1's function with the repairs of eco2/ (the flush step against a last
 # replay, and the AHB slave's first edge after a fabric reset), applied to copies of ECO 1's patched
-# sources and laid out again by release 1.0's flow settings in folders of its own
+# sources and laid out again in folders of its own by release 1.0's flow settings, with variant 12's
+# one change: BUFx12f clock branches for the two tag SRAMs (flow/settings_12/cts.tcl)
 R12_SRC := build/eco2/src
 R12_CONFIG := signoff/emb_slice_12.toml
 R12_FLOW := build/flow12
 R12_GATESIM := build/gatesim12
 R12_RTL := $(addprefix $(R12_SRC)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv))))
-R12_VARS = FLOW_BUILD=$(R12_FLOW) FLOW_VARIANT= FLOW_RTL="$(R12_RTL)" CONFIG=$(R12_CONFIG) \
+R12_VARS = FLOW_BUILD=$(R12_FLOW) FLOW_VARIANT=12 FLOW_RTL="$(R12_RTL)" CONFIG=$(R12_CONFIG) \
   VIEWS_BUILD=build/views12 VIEWS_CHECK_BUILD=build/views_check12 \
   GATESIM_NETLIST=$(R12_FLOW)/6_final.v GATESIM_BUILD=$(R12_GATESIM) GATESIM_TB=$(R12_SRC)/tb \
   POWER_LOAD_VCD=$(R12_GATESIM)/activity_load.vcd POWER_LOAD_WINDOW=$(R12_GATESIM)/activity_load.window \
