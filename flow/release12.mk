@@ -47,6 +47,17 @@ place-12 cts-12 grt-12 route-12 final-12 gds-12 views-12: %-12: repair-sources
 function-12: repair-sources
 	signoff run $(R12_CONFIG) -j 3 --only lock,design,bench --out build/signoff/function_12
 
+# the bench of release 1.2 on release 1.1's sources (ECO 1's patched copies, without eco2/rtl.patch);
+# its runs flush and fabric_reset fail there, on the two defects, and the target fails with them
+R12_BEFORE := build/eco2/before
+.PHONY: bench-before-repair
+bench-before-repair: repair-sources
+	@mkdir -p $(R12_BEFORE)
+	sed 's|$(R12_SRC)/rtl/|$(ECO_SRC)/rtl/|' eco2/design.json > $(R12_BEFORE)/design.json
+	test $$(diff eco2/design.json $(R12_BEFORE)/design.json | grep -c '^>') -eq 1
+	sed 's|^design = .*|design = "$(R12_BEFORE)/design.json"|' $(R12_CONFIG) > $(R12_BEFORE)/emb_slice_12.toml
+	signoff run $(R12_BEFORE)/emb_slice_12.toml -j 3 --only design,bench --out build/signoff/before_12
+
 # the placed database is made once, so that no two makes work in one build folder
 early-12: repair-sources
 	@$(R12_MAKE) $(R12_FLOW)/3_place.odb

@@ -3,6 +3,7 @@ design = "eco2/design.json"
 patience = 4
 
 # release 1.1's function with the repairs of eco2/, synthesized and laid out again by release 1.0's flow settings
+# with variant 12's clock branches for the tag SRAMs (flow/settings_12)
 [files]
 synth = "build/flow12/1_synth.v"
 odb = "build/flow12/6_final.odb"
