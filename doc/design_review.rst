@@ -480,9 +480,9 @@ it was built.
        buffer. The clock-pin slew check read 72.2 ps at SS on C9's layout
        and 68.4 ps on 2.0's tree stage, over 60 ps.
      - Moderate
-     - BUFx12f branch buffers, with the first one at its tap (trial D9:
-       55.4 ps at worst at SS on placement parasitics); in the flow after
-       run D7, not yet in a routed layout.
+     - BUFx12f branch buffers for T0 and T1, in variant 2 and in release
+       1.2's variant 12. The check read 53.6 ps at SS on D17's routed
+       layout and 53.4 ps on release 1.2's (run F2).
      - The clock-pin slew check at SS, TT and FF in both modes
    * - W8
      - Chains that walk one clock group after another cross the die for

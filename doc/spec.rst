@@ -950,7 +950,10 @@ move, in up to three passes on the placement parasitics before repair.
 The SRAM clock pins are kept off the builder's tree. Each SRAM gets two
 buffers of its own beside its clock pin, fed from the nearest net of the
 ungated tree that feeds clock gates, which brings the SRAM close to the depth
-of the gated registers around it. Clock nets are kept
+of the gated registers around it. The branch buffers are BUFx8, except T0's
+and T1's in releases 1.2 and 2.0, which are BUFx12f: each of those drives its
+SRAM's two clock pins of 25 fF, which a BUFx8 brought to 72 ps at SS against
+the 60 ps limit on clock pins. Clock nets are kept
 from every timing repair. The tree's insertion delay must stay within 350 ps
 to match the DMA engine and the neighbouring slices.
 

@@ -226,6 +226,27 @@ and the DRC count from detailed routing.
      - 21,098 with macros after the round
      - see release2_d17.rst
 
+   * - F1 release 1.2, release 1.0's flow settings
+     - 5252103 with eco/rtl.patch and eco2/rtl.patch (flow of commit b648735)
+     - ``make gds-12`` in a clean checkout from an empty build folder, then ``make signoff SIGNOFF_FLAGS=--record`` at 7a22504: SIGNOFF PASS, 28 checks; own clock-pin slew FAILED at SS (72.8 ps at T0 against 60 ps), every other own check passed
+     - +22.4 at sign-off
+     - 0
+     - +6.9 at FF in shift at sign-off
+     - 0
+     - 15,096 after the first pass, 0 at the end
+     - 8,227 without macros (sign-off)
+     - see release12.rst
+   * - F2 release 1.2 with BUFx12f tag SRAM branches (variant 12)
+     - as F1 (flow of commit 3d0eb6c)
+     - ``make signoff SIGNOFF_FLAGS=--record`` in F1's clone, synthesis to placement kept: SIGNOFF PASS, 28 checks, and every own check passed (clock-pin slew 53.4 ps at SS); exit status 0
+     - +6.1 at sign-off
+     - 0
+     - +4.9 at FF in shift at sign-off
+     - 0
+     - 15,081 after the first pass, 0 at the end
+     - 8,221 without macros (sign-off)
+     - see release12.rst
+
 Cell counts include the seven macros at synthesis and exclude taps after
 placement.
 
@@ -251,3 +272,4 @@ Records
 * `Power of run D7 by cell class <release2_power.rst>`_ (D7 and C9)
 * `Release 2.0's chain from a clean checkout <release2_d15.rst>`_ (D15)
 * `Release 2.0's chain with the port-register guard <release2_d17.rst>`_ (D17, and the rebuild of 1.0 beside it)
+* `Release 1.2 layout <release12.rst>`_ (F1, F2)

@@ -17,6 +17,24 @@ emb_slice,setup_slack_ns,0.03156
 emb_slice,synth_cells,48522
 emb_slice,timed_endpoints,36666
 emb_slice,wire_length_um,440650
+emb_slice_12,bench_cycles,15716
+emb_slice_12,bench_hit_rate_pct,100
+emb_slice_12,bench_sustained_rate_pct,91.4
+emb_slice_12,bench_workload_end_ns,9111.1
+emb_slice_12,bench_workload_start_ns,5173.8
+emb_slice_12,cell_area_um2,8221.31
+emb_slice_12,core_area_um2,36239.3
+emb_slice_12,die_area_um2,36955
+emb_slice_12,excepted_endpoints,180
+emb_slice_12,exceptions,10
+emb_slice_12,hold_slack_ns,0.004931
+emb_slice_12,max_delays_ns,1.176
+emb_slice_12,period_ns,1.176
+emb_slice_12,power_mw,42.4306
+emb_slice_12,setup_slack_ns,0.006066
+emb_slice_12,synth_cells,49184
+emb_slice_12,timed_endpoints,36696
+emb_slice_12,wire_length_um,447887
 emb_slice_2,bench_cycles,15716
 emb_slice_2,bench_hit_rate_pct,100
 emb_slice_2,bench_sustained_rate_pct,91.4

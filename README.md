@@ -12,8 +12,8 @@ standard cells, using the project's own Yosys and OpenROAD Tcl flow.
 Release 1.2 is release 1.1's function with two repairs: a row that a flush
 wrote back twice when a flush step met the last replay of a marked entry, and
 the first AHB-Lite transfer after a fabric reset, which was answered OKAY
-without effect. It is laid out again by release 1.0's flow settings
-(section Release 1.2). Releases 1.0 and 1.1 are signed off by runs C7 and
+without effect. It is laid out again by release 1.0's flow settings, with
+BUFx12f clock branches for the two tag SRAMs (section Release 1.2). Releases 1.0 and 1.1 are signed off by runs C7 and
 E4 (sections Release 1.0 and Release 1.1). Release 2.0, a second base layout
 of 1.1's function with its hold repair recovered at its causes and with
 spare cells, is deferred and not signed off (section Release 2.0). `make
@@ -21,6 +21,100 @@ signoff` builds release 1.2, `make signoff-1.1` builds releases 1.0 and 1.1,
 and `make signoff-2.0` builds release 2.0.
 
 ![Units, macros and upper-layer wiring of the routed slice](doc/emb_slice.png)
+
+## Release 1.2
+
+Release 1.2 is release 1.1's function (rtl/ with eco/rtl.patch) with the two
+repairs of eco2/rtl.patch, tested by release 1.1's bench with the tests of
+eco2/tb.patch, in the twelve bench runs of eco2/design.json. make applies the
+patches to copies in build/eco2/src; rtl/, tb/ and ECO 1's patches stay as
+they are. The repairs, each at its cause:
+
+- Flush step against a last replay. The miss table keeps the way of an entry
+  whose last replay is in L0 busy for a flush step in L1, so the step leaves
+  the row to the entry's close and the row is written back once
+  (doc/interface.rst, Flush; doc/design_review.rst, X1).
+- First AHB transfer after a fabric reset. An address phase sampled at edge
+  m + 1, while the synchronized fabric reset still holds the slave, is
+  answered with the two-cycle ERROR and has no effect, and the chip may
+  release its fabric master together with the slice (doc/interface.rst,
+  Fabric reset and Transfers; doc/integration.rst, Resets; X2).
+
+The tests: the bench run `flush` goes on with flush_replay, which returns a
+fill with eight parked gradients at 31 distances from the FLUSH write and
+asserts one write-back of the row with every gradient; the run
+`fabric_reset` goes on with fabric_first, which presents a write and a read
+at edge m + 1 and asserts a served effect or the two-cycle ERROR without one.
+`make bench-before-repair` runs this bench on release 1.1's sources: design
+passes and the bench fails on exactly these two runs (14 of 16 items), with
+`write-back of row 0015005, which is clean` and `flush 5 clk edges after the
+fill: row 0015005 written back 2 times, expected once`, and with `served
+access at 0c0 without a wait state`, `DBG_SLOT write at edge m+1: response
+0, then DBG_SLOT reads 00000100, expected 00000040` and `CONFIG read at edge
+m+1: OKAY with 454d4231, expected 00401004`. On the repaired sources all
+twelve runs pass.
+
+Release 1.2 is laid out again, with release 1.0's constraints, limits,
+outline, pins, macro placement and grid plan, by release 1.0's flow settings
+with one change: variant 12 (flow/settings_12) gives the tag SRAMs T0 and T1
+BUFx12f clock branches, as release 2.0 does. It builds in build/flow12,
+build/views12 and build/gatesim12, and signoff/emb_slice_12.toml is its
+sign-off configuration, with the same limits file.
+
+Run F1 laid out the repaired RTL by release 1.0's settings alone (`make
+gds-12` in a clean clone at b648735, then `make signoff
+SIGNOFF_FLAGS=--record` at 7a22504 on that build). Its sign-off run read
+`SIGNOFF PASS emb_slice_12: 28 passed`, and every own check passed except
+the clock-pin slew: T0's and T1's clock pins read 72.8 and 67.2 ps at SS in
+both modes against 60 ps, each SRAM's two 25 fF pins on a BUFx8 branch, as
+on release 1.0's layout (72.2 ps at SS). Run F2 is `make signoff
+SIGNOFF_FLAGS=--record` in the same clone pulled to 3d0eb6c, which adds
+variant 12. Synthesis to placement kept F1's outputs (the stitch stage ran
+again and wrote the same database), and every stage from the tree on ran
+again (runs/release12.rst).
+
+| Target | Limit | Release 1.2, run F2 | 1.1 (E4) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS emb_slice_12: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record`; with `--release` on the same build, `SIGNOFF PASS emb_slice_12: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels` (record compares the figures of runs/signoff.csv) | 31 passed with `--release` |
+| Setup at 850 MHz, SS, with OCV | slack >= 0 (aim +15 ps) | +6.1 ps in func (aim missed), +778.9 ps in shift | +31.6 ps |
+| Hold at SS, TT and FF | slack >= 0 (aim +5 ps) | func +15.9, +12.5, +5.8 ps; shift +15.7, +12.3, +4.9 ps (aim missed at FF in shift) | +25.2, +16.4, +8.4 ps |
+| Hit throughput, sustained workload | 100%, at least 80% | 100.0%, 91.4% | the same |
+| Clock-pin slew at SS, TT and FF, both modes | at most 60 ps | 53.4, 39.4, 32.2 ps at tags/t0.memory/wclk (own script) | 72.2 ps at SS (C9's layout) |
+| Core clock insertion delay | at most 350 ps | 304.4, 225.1, 181.8 ps at SS, TT, FF (own script) | 309.2, 228.0, 185.6 ps |
+| Idle standard-cell power against full load | at most 15% | 14.57% (idle 1.506 mW, load 10.333 mW; own script) | 13.82% |
+| Static IR drop per rail | at most 3% | 2.90% on VDD, 2.66% on VSS | 2.89%, 2.66% |
+| SLVT share | at most 35% | 0% of 61,801 cells (own script) | 0% |
+| Scan | 16 balanced chains | 16 chains of 515 to 516 flip-flops (8,246), shifted intact; four-state reset passes (own scripts) | 514 to 515 (8,239) |
+| Floorplan rules, hand-off views | pass | utilization, macros, gap, keep-out, pins, layers and scan pass; LEF, Liberty at SS, TT and FF, SPEF and SDC read back | the same |
+| Routing, DRC, LVS | no fault | 0 router violations; sign-off routing, DRC and LVS checks pass | the same |
+| Bench, coverage, mutants | the bench passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 runs pass, 100% and 100%, 28 of 30 and 19 of 20; the three survivors proved unobservable on the repaired RTL (`make repair-proofs`) | the same |
+
+Figures come from run F2 (runs/release12.rst): the flow of commit 3d0eb6c,
+its sign-off run and own checks on the same build, 9,300 s from the tree
+stage to the last own check. The layout of F2 is in runs/release12_units.png
+(scripts/unit_picture.py on build/flow12/6_final.odb).
+
+Open for 1.2:
+
+- Setup at SS reads +6.1 ps, under the +15 ps that 1.0 and 1.1 kept, on a
+  path from a miss entry's row register to the miss table's freed register,
+  whose gated branch is clocked 40 ps earlier. The post-route round repairs
+  setup only below +5 ps, release 1.0's setting. Hold reads +4.9 ps at FF in
+  shift against the +5 ps margin. Both limits are met.
+- The bench runs at LANES = 4 alone, and the testbench cannot be built at
+  LANES = 8. At LANES = 4 the flush race is reached at one of the 31
+  distances of flush_replay.
+- tb/unit/ahb_tb.sv, a unit bench of the AHB slave from before ECO 1, is not
+  referenced by make and was not run on 1.1's or 1.2's slave.
+- Idle power is 85 uW above 1.1's and has not been split by cell class.
+- The items that stay open for 1.0 stay open, except the clock-pin slew.
+
+ECO 1's stages (eco/, run by `make signoff-1.1` and `make eco1`) are not
+used by release 1.2, which takes only eco/rtl.patch and eco/tb.patch as its
+sources. They stay in the tree, outside CI, and ran in full in run E4 at
+commit eaa4ae5. Release 2.0's variant (flow/settings_2 and flow/release2.mk)
+ran in full in run D17 at commit 54a16ce (`make signoff-2.0`, then `make
+signoff`).
 
 ## Release 2.0
 
@@ -256,6 +350,11 @@ Open:
   (afc5000). Sign-off runs the bench at one seed.
 - The lane groups are larger than the plan's estimate (about 11,000 cells each
   at LANES = 4), and the miss control is 13,852 cells against the plan's 3,500.
+- The own clock-pin slew check, which reads every clock pin at SS, TT and
+  FF in both modes, reads T0's clock pins at 72.2 ps at SS on C9's layout
+  (the same as C7's) against 60 ps. Each tag SRAM has two 25 fF clock pins
+  on a BUFx8 branch. Sign-off's clocks check reads TT alone. Release 1.2
+  gives the tag SRAMs BUFx12f branches.
 - On this machine C7's detailed route took 79 minutes and the ECO round 78,
   and `make signoff` took 4 h 17 min from an empty build folder.
 
@@ -374,7 +473,7 @@ Open for 1.1:
 | model/ | reference model, vector generator, pytest cases, Murphi models |
 | tests/cases/ | vectors generated by `make vectors` |
 | constraints/ | SDC of the modes `func` and `shift` |
-| flow/ | one Yosys or OpenROAD script per stage, settings by stage (flow/settings, and flow/settings_2 for release 2.0), make rules (flow/release12.mk for 1.2, flow/release2.mk for 2.0) |
+| flow/ | one Yosys or OpenROAD script per stage, settings by stage (flow/settings, flow/settings_12 for release 1.2 and flow/settings_2 for release 2.0), make rules (flow/release12.mk for 1.2, flow/release2.mk for 2.0) |
 | scripts/ | floorplan and scan check, scan shift, four-state reset, SLVT share, insertion delay and power checks; release 2.0's recovery and spare checks and the hold-cell split |
 | signoff/ | sign-off configurations of 1.0, ECO 1, 1.2 and 2.0, and the specification's limits |
 | doc/ | specification, interface, integration notes, design review |
@@ -398,6 +497,7 @@ installed `signoff` command; only its SIGNOFF PASS counts as signed off.
 | `make test` | the landing test: model tests, sign-off lock, design, bench, coverage and mutants of 1.0's configuration, lock, design and bench of 1.2's, and 1.2's flow through scan stitching and legalized placement with the early sign-off run and the floorplan and scan check |
 | `make signoff` | release 1.2: the repaired sources in build/eco2/src, every stage to GDS in build/flow12, the hand-off views in build/views12, the gate-level activity, the sign-off run of signoff/emb_slice_12.toml and every own check with the clock-pin slew check; `SIGNOFF_FLAGS=--release` or `--record` goes to the sign-off run; outside CI |
 | `make function-12`, `make early-12`, `make gds-12` | lock, design and bench of 1.2's configuration; 1.2's flow to placement with the early sign-off run and the floorplan and scan check; 1.2's flow to GDS; the first two are part of `make test` |
+| `make bench-before-repair` | 1.2's bench on 1.1's sources, to show the repairs' tests failing there (the runs `flush` and `fabric_reset`); the target fails with them, outside CI |
 | `make repair-sources`, `make repair-proofs` | the repaired copies of rtl/ and tb/ in build/eco2/src; the three proofs of the surviving mutants on the repaired RTL, outside CI |
 | `make signoff-2.0` | release 2.0: every stage to GDS in build/flow2, the hand-off views in build/views2, the gate-level activity, the sign-off run of signoff/emb_slice_2.toml and every own check with the recovery and spare checks; outside CI |
 | `make signoff-1.1` | release 1.0 (every stage to GDS, the hand-off views, the whole sign-off run and the project's own checks) and ECO 1 (its stages, views, sign-off run and own checks), the two side by side once 1.0's final database exists; `SIGNOFF_FLAGS=--release` or `--record` goes to both sign-off runs; 5 h 13 min in run E4 (as `make signoff`), outside CI |
